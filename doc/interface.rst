@@ -1,0 +1,223 @@
+Tatoosh-RMAP interface
+======================
+
+This is what the hub, the ring and a test see of ``rmap``. Widths are given for
+``LANES`` = 4; every ``LANES``-wide field scales with it. The arithmetic behind
+the request is in the Tatoosh-RMAP specification, section Function.
+
+Ports
+-----
+
+=====================  ====  ===========  =========  ====================================================
+port                   dir   width        clock      meaning
+=====================  ====  ===========  =========  ====================================================
+``core_clk``           in    1                       80.16 MHz core clock
+``core_rst_n``         in    1            core_clk   core reset, active low
+``obj_start``          in    1            core_clk   first beat of a crossing
+``obj_bx``             in    12           core_clk   crossing number, sampled with ``obj_start``
+``obj_valid``          in    LANES        core_clk   slot ``i`` holds an object, in each beat
+``obj_data``           in    32 x LANES   core_clk   slot ``i`` in bits ``[32i+31:32i]``
+``req_valid``          out   1            core_clk   request beat
+``req_first``          out   1            core_clk   first beat (layers 0 to 3)
+``req_bx``             out   12           core_clk   crossing number, on both beats
+``req_data``           out   256          core_clk   ``[64k+63:64k]`` is layer ``k`` or ``k + 4``
+``ring_clk``           in    1                       20 MHz ring clock
+``ring_rst_n``         in    1            ring_clk   ring reset, active low
+``ring_in_valid``      in    1            ring_clk   byte from the previous chip
+``ring_in_data``       in    8            ring_clk
+``ring_out_valid``     out   1            ring_clk   byte to the next chip
+``ring_out_data``      out   8            ring_clk
+``ring_id``            in    6            static     chip address strap, 0 to 47
+``scan_en``            in    1            static     scan shift enable
+``scan_mode``          in    1            static     test mode
+``scan_in``            in    CHAINS                  scan chain inputs
+``scan_out``           out   CHAINS                  scan chain outputs
+=====================  ====  ===========  =========  ====================================================
+
+``CHAINS`` is ``2 x LANES + 3``: ``2 x LANES + 2`` chains on ``core_clk`` and the
+last one on ``ring_clk``. In functional use ``scan_en``, ``scan_mode`` and
+``scan_in`` are held at 0.
+
+Hub side
+--------
+
+All hub ports are sampled and launched on the rising edge of ``core_clk``. A
+crossing is two consecutive beats: the cycle with ``obj_start`` high and the
+cycle after it, whatever ``obj_start`` is then. ``obj_valid[i]`` and slot ``i``
+of ``obj_data`` are read in both beats, and ``obj_bx`` in the first only. In a
+cycle that is neither a first nor a second beat the object ports are ignored.
+
+A crossing whose first beat is sampled at edge ``n`` gets its first request
+beat (``req_valid`` = 1, ``req_first`` = 1) launched at edge ``n + 7`` and its
+second (``req_valid`` = 1, ``req_first`` = 0) at edge ``n + 8``, both with
+``req_bx`` equal to the crossing's ``obj_bx``. ``req_valid`` is 0 in every other
+cycle, and ``req_data`` and ``req_bx`` are then 0 too. A crossing can follow in
+the very next cycle after a second beat, so a request beat is launched at every
+edge under a full load. There is no back-pressure.
+
+Register ring
+-------------
+
+Frame format
+~~~~~~~~~~~~
+
+A frame is eight bytes with ``ring_in_valid`` high, followed by at least one
+idle cycle.
+
+====  ========  ===============================================================
+byte  name      contents
+====  ========  ===============================================================
+0     CHIP      ``[5:0]`` chip address, ``[7:6]`` must be 0 for a match
+1     COMMAND   ``[7]`` 1 for a write, ``[2:0]`` lane of a read; other bits ignored
+2     REGISTER  register address
+3     DATA0     data ``[7:0]``
+4     DATA1     data ``[15:8]``
+5     DATA2     data ``[23:16]``
+6     DATA3     data ``[31:24]``
+7     STATUS    ``[0]`` DONE, ``[1]`` REFUSED, ``[2]`` LATE, ``[7:3]`` passed on
+====  ========  ===============================================================
+
+The frame is this chip's when byte 0 equals ``{2'b00, ring_id}``. Every byte
+appears on ``ring_out`` exactly 16 ring cycles after it arrived on ``ring_in``.
+For this chip's frame the bridge changes only these bytes on the way:
+
+* DATA0 to DATA3 carry the read data of a read that is done, and are passed
+  unchanged in every other case.
+* STATUS bits ``[2:0]`` are replaced by the outcome, and bits ``[7:3]`` are
+  passed on.
+
+Outcome of an access
+~~~~~~~~~~~~~~~~~~~~
+
+========  =====  ====================================================================
+outcome   bits   when
+========  =====  ====================================================================
+done      001    the access was performed
+refused   010    closer than 32 ring cycles to the previous accepted frame to this
+                 chip, or the previous access has no answer yet, or the core is in
+                 reset, or a configuration or table access while ``RUN`` is 1 or the
+                 pipeline has not drained
+late      100    no answer from the core by the time the status byte leaves, because a
+                 core reset came while the access was in flight; the access may or may
+                 not have been performed, and a table write never in part
+========  =====  ====================================================================
+
+A refusal by the core sets ``STATUS.REFUSED``, and so does a refusal for spacing
+or for an access without answer. A refusal while the core is in reset sets no
+status bit, since the core is being reset. Reads are sent to the core when
+byte 2 arrives and writes when byte 7 arrives.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+For this chip's frames only, a frame of fewer than eight bytes is a framing
+error and sets ``STATUS.FRAMING``. A write in it is not performed. A read in it
+is performed, and its data goes into the data bytes that exist. Since no status
+byte leaves, a status read in a short frame clears nothing. A frame of more
+than eight bytes is a framing error too. Its access stands, and bytes after the
+eighth are passed unchanged. Frames of other chips pass unchanged whatever
+their length.
+
+Registers
+---------
+
+Registers are 32 bits wide. A narrower register reads its unused bits as 0 and
+ignores them on a write. Addresses that are not listed read as 0, and writes to
+them are configuration writes with no effect.
+
+=======  ================  =========  ==================================================  ================
+address  name              where      fields                                              reset
+=======  ================  =========  ==================================================  ================
+0x00     ``CONTROL``       control    ``[0]`` RUN, ``[8+LANES-1:8]`` LANE_MASK             LANE_MASK all 1
+0x01     ``STATUS``        control    ``[0]`` FRAMING, ``[1]`` REFUSED, ``[2]`` reserved   0
+0x02     ``ETA_BASE``      input      ``[7:0]``                                            0
+0x03     ``CURV_MAX``      input      ``[7:0]``                                            0
+0x04     ``TYPE_MASK_LO``  input      ``[31:0]`` types 0 to 31                             0
+0x05     ``TYPE_MASK_HI``  input      ``[31:0]`` types 32 to 63                            0
+0x06     ``TABLE_ADDR``    loader     ``[7:0]`` WORD, ``[8]`` TABLE (0 eta, 1 curvature),  LANE_MASK all 1
+                                      ``[16+LANES-1:16]`` LANE_MASK
+0x07     ``TABLE_DATA``    loader     ``[31:0]`` the addressed word                        none (SRAM)
+0x08     ``DV_CONTROL``    input      reserved for a later revision, reads as 0            0
+0x10     ``BEAM_HALF``     each lane  ``[7:0]``                                            0
+0x11     ``BIN_WIDTH_LO``  each lane  byte ``j`` is layer ``j``                            0
+0x12     ``BIN_WIDTH_HI``  each lane  byte ``j`` is layer ``4 + j``                        0
+0x13     ``BEAM_HALF_DV``  each lane  reserved for a later revision, reads as 0            0
+0x14     ``PHI_TOL_LO``    each lane  byte ``j`` is layer ``j``                            0
+0x15     ``PHI_TOL_HI``    each lane  byte ``j`` is layer ``4 + j``                        0
+0x20+    ``RING_BOUND``    each lane  address ``0x20 + 2k + h``, byte ``j`` is ring         0
+                                      ``4h + j`` of layer ``k``
+=======  ================  =========  ==================================================  ================
+
+``STATUS`` is read-only. Writes to it are configuration writes with no effect.
+
+Reads of a lane register (0x10 to 0x2F) return the lane named in COMMAND
+``[2:0]``, or 0 for a lane number of ``LANES`` or more. Writes of a lane
+register reach every lane whose bit is set in ``CONTROL.LANE_MASK``. Reads and
+writes of the other registers ignore the lane field.
+
+A write of ``TABLE_DATA`` writes the word ``TABLE_ADDR.WORD`` of table
+``TABLE_ADDR.TABLE`` in every lane whose bit is set in ``TABLE_ADDR.LANE_MASK``,
+with all byte enables. A read of ``TABLE_DATA`` returns that word of the lane
+named in COMMAND ``[2:0]`` (0 for a lane number of ``LANES`` or more). After
+either, ``TABLE_ADDR.WORD`` steps by one, from 255 to 0. Eta entry ``e`` is held
+in words ``2e`` (layers 0 to 3) and ``2e + 1`` (layers 4 to 7). The tables have
+no reset, and a core reset leaves them unchanged.
+
+Accesses while running
+~~~~~~~~~~~~~~~~~~~~~~
+
+``CONTROL`` can be written at any time. Reads of every register but
+``TABLE_DATA`` are accepted at any time. Every other write, and a read of
+``TABLE_DATA``, is accepted only while ``RUN`` is 0 and the pipeline has drained,
+and is refused otherwise.
+
+When requests meet
+------------------
+
+A lookup and a table access on port 0
+   They never meet. Table accesses are accepted only while ``RUN`` is 0 and the
+   pipeline has drained, and while ``RUN`` is 0 no object reaches a lane.
+
+A ``RUN`` change and a crossing
+   ``RUN`` is sampled with each crossing's first beat and holds for the
+   crossing. A crossing whose first beat comes while the write of ``RUN`` is
+   being performed may be processed under the old or the new value; the order
+   is free. Every crossing whose first beat comes after the write's frame has
+   left this chip marked done is processed under the new value.
+
+A ``STATUS`` read and a sticky event in the same cycle
+   An event in the cycle in which the read is taken may or may not be in the
+   returned value; the order is free. It is never lost: a bit that was not
+   returned as 1, or that was set again after the read was taken, is not
+   cleared. A set in the same cycle as the clear wins.
+
+A ring access and a core reset
+   A frame that starts while the bridge sees the core in reset is refused. The
+   bridge sees the reset within 4 ring cycles of ``core_rst_n`` falling, and
+   sees the core out of reset within 4 ring cycles of the core leaving reset,
+   so frames near either edge may be accepted or refused; the order is free.
+   An access in flight when the reset comes is marked late. A table write that
+   the core has taken completes on every lane it addresses. Register writes
+   are cleared by the reset either way.
+
+A ring access and a ring reset
+   A frame not yet taken by the core is ended with nothing written and no status
+   byte sent. A write that the core has taken completes on every lane. After
+   the bridge leaves reset, the first frame it handles is the first one that
+   starts after an idle input cycle. A status read cut off by the reset clears
+   nothing.
+
+Frames to this chip closer than the minimum spacing
+   A frame whose first byte comes fewer than 32 ring cycles after the first byte
+   of the previous accepted frame to this chip is refused and marked, and sets
+   ``STATUS.REFUSED``. Frames to other chips are not counted.
+
+``obj_start`` in a second beat
+   It is ignored. That cycle is the second beat of the crossing that started in
+   the cycle before, and the next crossing can start in the cycle after it.
+
+Objects during a core reset
+   No crossing is taken while the core is in reset, and none of the crossings in
+   flight gets a request afterwards. The first crossing processed after the
+   reset is the one whose first beat is sampled at the fourth rising edge after
+   ``core_rst_n`` rises, or later.

@@ -1,0 +1,383 @@
+Tatoosh-RMAP specification
+==========================
+
+Tatoosh-RMAP maps accepted trigger objects to the tracker modules that must be
+read out. In every bunch crossing the link hub sends up to ``2 x LANES`` objects
+in two beats. The block projects each object onto all eight tracker layers at
+once, turns each projection into a 64-bit module mask per layer, ORs the masks
+of all objects of the crossing, and returns one 512-bit request in two 256-bit
+beats. A new crossing can start every second cycle, and nothing ever stalls.
+
+The block is one flat sky130hd macro, ``rmap``, with eight SRAMs for
+``LANES`` = 4, timed at 80.16 MHz (12.475 ns) at ss_100C_1v60. Its ports and
+registers are given in the Tatoosh-RMAP interface document, and this document
+explains how it works, with the exact arithmetic that the reference model and
+the testbench follow.
+
+Function
+--------
+
+Objects
+~~~~~~~
+
+Slot ``i`` of ``obj_data`` always goes to lane ``i``. An object has four fields:
+
+============  ========  ==============================================
+field         bits      meaning
+============  ========  ==============================================
+eta           [31:24]   unsigned, 0 to 255
+phi           [23:14]   unsigned, 1024 codes over the full circle
+curvature     [13:6]    signed two's complement, -128 to 127
+type          [5:0]     0 to 63
+============  ========  ==============================================
+
+An object is accepted when its slot is valid, the crossing is processed with
+``RUN`` = 1, ``TYPE_MASK`` bit ``type`` is 1, and ``|curvature| <= CURV_MAX``.
+The magnitude is taken on nine bits, so a curvature of -128 has magnitude 128
+and passes only when ``CURV_MAX`` is 128 or more. A rejected object, an empty
+slot and every object of a crossing processed with ``RUN`` = 0 contribute
+nothing to the request.
+
+Projection onto one layer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every accepted object is projected onto each layer ``k`` (0 to 7) with the
+tables and registers of its own lane. All values below are integers.
+
+Eta table index::
+
+    index = eta - ETA_BASE, clamped to 0 ... 127
+
+Nominal z comes from the eta table. Entry ``index`` holds eight 8-bit values,
+layers 0 to 3 in SRAM word ``2 x index`` and layers 4 to 7 in word
+``2 x index + 1``; layer ``4h + j`` is byte ``j`` (bits ``[8j+7:8j]``) of word
+``2 x index + h``. Both words are read in the same cycle, on port 0 and port 1.
+
+Bend comes from the curvature table at word ``curvature & 255`` (the code read
+as an unsigned byte). Nibble ``k`` (bits ``[4k+3:4k]``) is the signed bend
+``b[k]`` of layer ``k``, -8 to 7, in units of 8 phi codes.
+
+z window, with ``z[k]`` the nominal z::
+
+    w[k]    = BEAM_HALF + BIN_WIDTH[k]                 (0 ... 510)
+    z_lo[k] = max(0,   z[k] - w[k])
+    z_hi[k] = min(255, z[k] + w[k])
+
+phi window, modulo the full circle::
+
+    centre[k] = (phi + 8 x b[k])       mod 1024
+    phi_lo[k] = (centre[k] - PHI_TOL[k]) mod 1024
+    phi_hi[k] = (centre[k] + PHI_TOL[k]) mod 1024
+
+The window holds at most 511 codes, so it never covers the circle and its two
+ends define it without ambiguity.
+
+Rings. Layer ``k`` has eight ring boundaries ``B[0]`` to ``B[7]`` in
+``RING_BOUND``. Ring ``r`` covers the z codes from ``B[r]`` up to, but not
+including, ``B[r+1]``; ring 7 covers ``B[7]`` up to 255, the top of the z code
+range. A ring whose boundaries are out of order (``B[r] >= B[r+1]``) is empty
+and never selected. A ring is selected when the window overlaps it::
+
+    ring[r] = (B[r] < B[r+1]) and (z_lo < B[r+1]) and (z_hi >= B[r])   r = 0 ... 6
+    ring[7] = (z_hi >= B[7])
+
+Sectors. Sector ``s`` (0 to 7) holds the phi codes ``128 s`` to
+``128 s + 127``. With ``s_lo = phi_lo >> 7`` and ``s_hi = phi_hi >> 7``, the
+selected sectors run from ``s_lo`` upwards to ``s_hi``, through 7 and on to 0
+where ``s_hi < s_lo``::
+
+    sector[s] = ((s - s_lo) mod 8) <= ((s_hi - s_lo) mod 8)
+
+The layer's module mask is the outer product, bit ``8r + s`` being
+``ring[r] and sector[s]``.
+
+For example, with ``phi`` = 1000, ``b[k]`` = 5 and ``PHI_TOL[k]`` = 20, the
+centre is 16, the window runs from 1020 to 36, and sectors 7 and 0 are
+selected. With ``B`` = 0, 32, 64, ..., 224 and a window from z 230 to 250, only
+ring 7 is selected.
+
+Request
+~~~~~~~
+
+The request of a crossing ORs the masks of every accepted object of both beats.
+The first request beat carries layers 0 to 3 (``req_data[64k+63:64k]`` is layer
+``k``) and the second carries layers 4 to 7 (``req_data[64k+63:64k]`` is layer
+``k + 4``). Every crossing gets exactly one request, also when it has no
+accepted object, in which case ``req_data`` is zero in both beats.
+
+Pipeline and latency
+--------------------
+
+Edges are counted from the ``core_clk`` rising edge that registers a
+crossing's first beat (edge 0). The second beat follows one edge later through
+the same stages.
+
+=====  =====================================================  ==================================
+edge   stage                                                  where
+=====  =====================================================  ==================================
+0      input register, then the cuts and the eta index         input stage, south centre
+1      lane register with the SRAM addresses                  one copy beside each address pin group
+2      SRAM address latch, data after the falling edge         SRAM
+3      SRAM data register                                     within about 100 um of the data pins
+4      widened z windows and phi sector ends, per layer       layer units
+5      ring and sector selects, per layer                     layer units
+6      lane accumulator takes the first beat's masks          lane, south side
+7      first request beat                                     output stage, beside its pins
+8      second request beat                                    output stage
+=====  =====================================================  ==================================
+
+The latency is therefore 8 cycles from the edge that registers the first beat
+to the edge that launches the last request beat, against the hub's limit of
+10. The two spare cycles stay unused.
+
+Each lane ORs the two beats of its crossing before the union. Between edges 6
+and 7 the lane drives layers 0 to 3 of the first beat's masks (accumulator)
+ORed with the second beat's (selects at edge 5). At edge 7 the accumulator
+keeps layers 4 to 7 of both beats, which the lane drives until edge 8. So each
+lane drives 256 wires into the union, which is a running OR chain along the
+south band: one 128-bit bus runs west to the pins of layers 0 and 1 (or 4 and
+5) and one runs east to those of layers 2 and 3 (or 6 and 7).
+
+A lane with no accepted object in a crossing drives zeros for it. The lane's
+clock gate opens while any of its stages holds an object and stays open until
+the last object has left the accumulator, so the lane never repeats an old mask
+(finding R2).
+
+Throughput is one crossing every two cycles with every slot full: ``2 x LANES``
+objects and one request per two cycles, that is ``LANES`` objects per cycle.
+
+SRAM read timing
+~~~~~~~~~~~~~~~~
+
+The SRAMs latch their inputs at the rising edge (edge 2) and present read data
+after the falling edge. The data register stays at edge 3 because reads come in
+every cycle, so a later capture would take the next read's data. The SRAMs have
+only a typical 25 C timing model, so every figure on the path from the SRAM
+clock to the data register is an estimate and is reported apart from the
+signed-off slack.
+
+Register ring
+-------------
+
+Frames on the ring
+~~~~~~~~~~~~~~~~~~
+
+The block is configured over a byte-wide ring on ``ring_clk`` (20 MHz) that
+daisy-chains the 48 chips of the detector. Every byte on ``ring_in`` is
+repeated on ``ring_out`` exactly D = 16 ring cycles later, whatever the core
+does, so the chain's latency is 48 x 16 = 768 ring cycles (38.4 us).
+
+A frame is a run of exactly eight bytes with ``ring_in_valid`` high, and frames
+are separated by at least one idle cycle. The bytes are the chip address, the
+command, the register address, four data bytes (least significant first) and a
+status byte. A frame whose chip address matches ``ring_id`` is this chip's and
+becomes one register access. Other frames pass unchanged.
+
+A read places its data into the four data bytes as they are forwarded, and the
+status byte leaves marked done, refused or late. The format and the outcome of
+every case are tabled in the interface document.
+
+Forwarding delay
+~~~~~~~~~~~~~~~~
+
+D comes from the longest round trip of an access. A read is sent to the core
+when its register address (byte 2) has arrived, at ring edge 3 counted from the
+first byte. Its answer must be back when byte 3 is forwarded, D cycles after it
+arrived. The worst case is a table read, which takes:
+
+==========================================================  =============
+step                                                        time
+==========================================================  =============
+request level out of the bridge                             1 ring cycle
+synchronizer into the core, three stages                    3 core cycles
+station chain to the loader, SRAM read, back to control     up to 14 core cycles
+acknowledge synchronizer into the bridge, three stages      3 ring cycles
+read data into the output bytes                             1 ring cycle
+==========================================================  =============
+
+That is 5 ring cycles plus 17 core cycles (212 ns, about 4.3 ring cycles), so
+about 10 ring cycles at the worst phase, and the design review's estimate of
+about nine agrees. D = 16 leaves six cycles of margin. A write is sent when its
+status byte has arrived (ring edge 8), so that a frame that ends early writes
+nothing, and its answer must be back when the status byte leaves at cycle 23.
+
+Frame spacing
+~~~~~~~~~~~~~
+
+One access is in flight at a time. A frame to this chip must start at least 32
+ring cycles after the first byte of the previous frame to this chip that was
+accepted. The previous access, its status byte (cycle 23) and the clearing of
+status bits that a read returned (at most 3 core cycles after that) are then
+all complete, with 9 cycles to spare. The bridge counts this itself: a frame
+that comes closer is refused and marked, deterministically, and changes
+nothing.
+
+Inside the core
+~~~~~~~~~~~~~~~
+
+The access crosses into ``core_clk`` as a held request (command, register
+address, lane, data) with a two-phase request level, and returns as held read
+data with a two-phase acknowledge level. The held fields have no reset, so a
+reset drops only a level. Each level passes a three-stage synchronizer.
+
+Inside the core the registers sit in a daisy-chained ring of stations on gated
+clocks: the input stage's station, one station per lane, the table loader and
+the control and status station, which starts and ends every access. Each lane
+station holds its own copy of ``BEAM_HALF``, ``BIN_WIDTH``, ``PHI_TOL`` and the
+64 ring boundaries, so these fan out only to that lane's eight layer units.
+Writes to lane registers reach every lane whose bit is set in
+``CONTROL.LANE_MASK`` (all lanes after reset), and reads address the one lane
+named in the frame.
+
+Table writes, table reads and configuration writes are accepted only while
+``RUN`` is 0 and the pipeline has drained, because port 0 of both tables serves
+lookups in every cycle. ``CONTROL`` is always writable. A refused access sets
+``STATUS.REFUSED``, is marked in its frame and changes nothing. The pipeline has
+drained 10 core cycles after the first beat of the last crossing processed with
+``RUN`` = 1.
+
+``RUN`` is sampled once for each crossing, with its first beat, so no crossing
+is processed half under one setting. While ``RUN`` is 0 the input stage drops
+every object and still sends an empty request for every crossing.
+
+Table loader
+~~~~~~~~~~~~
+
+``TABLE_ADDR`` names the table, the word and the lanes that a write reaches.
+A write of ``TABLE_DATA`` writes the word to port 0 of the chosen table in
+every lane of the mask in the same cycle. A read of ``TABLE_DATA`` reads the
+word from the lane named in the frame. Both then step the word by one, so a
+table is loaded with one ``TABLE_ADDR`` write and 256 data writes.
+
+Status bits
+~~~~~~~~~~~
+
+``STATUS`` holds sticky error bits whose set logic sits on an ungated
+``core_clk`` leaf, so an event is caught while the ring and its stations are
+idle (finding R14). A read of ``STATUS`` returns the bits as they are when the
+read is taken. The returned bits are cleared when the frame's status byte
+leaves this chip marked done, so a status read that is lost to a ring reset or
+cut short clears nothing (finding R5). A bit that is set again after the read
+was taken is not cleared, and a set in the same cycle as the clear wins.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+synchronously. Each enters its own domain through a reset synchronizer whose
+first stage is cleared at once, so a pulse of any length is caught, and whose
+output acts on the domain's registers as a synchronous reset. No register is
+then cleared in the middle of a cycle, and so an SRAM input or an SRAM clock
+enable can never change inside its setup window (issue case 1, finding R16).
+The other domain learns of a reset through a synchronizer of the same kind and
+uses it as synchronous control only (issue case 2).
+
+Timing of a reset in its own domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A domain is in reset from the third rising edge of its clock after its reset
+input falls. It leaves reset so that the fourth rising edge after the reset
+input rises is the first at which it works normally. For the core that edge
+may register the first beat of a crossing, and for the ring bridge it may
+sample the idle cycle that the bridge waits for. The reset input must be held
+low for at least 4 cycles of a running clock.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset ends every crossing in flight without sending its request. Beats
+launched before the core is in reset still go out, so a first beat may stand
+without its second, and the hub discards it (finding R13). The reset clears
+every register to its reset value, so ``RUN`` is 0 afterwards, and the tables
+keep their contents. A table write that the core has taken completes on every
+lane it addresses, because the loader and the SRAM pin registers take the
+reset four cycles later than the rest of the core and the loader takes no new
+write once the reset is seen.
+
+Meanwhile the bridge keeps forwarding bytes. A frame to this chip whose access
+would start while the bridge sees the core in reset is refused and marked, and
+an access in flight when the reset comes is marked late. After the reset each
+side takes the other side's present handshake level as its starting point and
+acts only on a later change, so no access is replayed (finding R3).
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+A ring reset stops the ring ports: ``ring_out_valid`` is low during the reset
+and until the bridge has seen an idle input cycle after it, and bytes of a
+frame that was passing are dropped, not forwarded. The bridge decodes no byte
+before that idle cycle, so a payload byte is never taken for a chip address
+(finding R6). An access that the core has not taken is ended. An access that
+it has taken completes, a write on every lane it addresses, because the held
+fields have no reset (finding R4). The core keeps running with its
+configuration untouched, and the status bits of an unfinished status read stay
+set.
+
+Clocks, scan and power
+----------------------
+
+``core_clk`` (12.475 ns) drives about 9,000 registers and the SRAM clock pins.
+Each lane's datapath and SRAM clocks, each station and the table loader sit
+behind clock gates (sky130_fd_sc_hd__sdlclkp). A lane's SRAM clocks are enabled
+in the cycles in which the lane looks up an object or the loader reaches it.
+The curvature SRAMs' unused port 1 has its clock tied low and its select high,
+because the SRAM's Liberty charges 9.6 pJ for every clock edge whatever the
+select (finding R15). ``ring_clk`` (50 ns) drives only the ring bridge. The two
+clocks are asynchronous.
+
+Clock gates, synchronizers, reset synchronizers and SRAMs are instantiated only
+through their wrapper modules. Scan is full, with chains that never mix clock
+domains and never end on a synchronizer's first stage. In mode ``shift`` both
+clocks run at 40 ns, ``scan_en`` and ``scan_mode`` are 1, every clock gate is
+open and the reset synchronizers are bypassed. In mode ``func`` both are 0.
+
+The power grid has met1 rails and met4 and met5 straps, and signals stay on met1
+to met4. The SRAMs' met4 rings join met5 straps that cross them. Power enters at
+the ends of the met5 straps on the block edges. The static drop must stay within
+3% of 1.8 V per rail, with 5 mW charged to each SRAM.
+
+Floorplan
+---------
+
+The die is a 5:2 rectangle with its long edges north and south, and the core
+lies inside it with an equal margin on every side. The core area is set so that
+the synthesized standard-cell area plus the SRAM area is 44% of it.
+
+The core is cut into ``LANES`` vertical slices, lane 0 in the west. In each
+slice the curvature SRAM sits near the north edge and the eta SRAM below it,
+both unrotated and centred, with about 80 um between them and at least 30 um to
+the core edge. Each lane's edge-1 register has a copy beside each SRAM address
+pin group, and the data registers sit within about 100 um of the data pins.
+
+The south band holds the input stage at the centre and the union chain and
+output registers beside their pin groups. The ring bridge, the control station
+and the table loader sit at the north end of the strip between the lane 1 and
+lane 2 SRAMs.
+
+The south edge carries the hub's pins in the hub's own order, which is kept in
+one data file and shown here:
+
+.. csv-table:: South edge pins, west to east
+   :file: hub_pin_order.csv
+   :header-rows: 1
+
+The north edge carries the clocks, the resets, the ring ports at the centre and
+the scan ports near their chains.
+
+Main sizes and margins
+----------------------
+
+=======================  ==================================================  ============
+item                     derivation                                          value
+=======================  ==================================================  ============
+lane configuration       4 lanes x (8 + 8 x 8 + 8 x 8 + 8 x 64) bits          2,592 registers
+SRAM area                8 x 479.78 um x 397.5 um                              1.526 mm2
+core area                (cells + SRAMs) / 0.44                               set after synthesis
+ring forwarding          D                                                    16 ring cycles
+frame spacing, one chip  previous frame start to next frame start            32 ring cycles
+chain latency            48 x D                                               768 ring cycles
+latency                  edge 0 to edge 8                                     8 core cycles
+=======================  ==================================================  ============
+
+The sizes measured after the first synthesis and placement replace the plan's
+estimates in the table of runs.
