@@ -192,10 +192,12 @@ A ``STATUS`` read and a sticky event in the same cycle
    cleared. A set in the same cycle as the clear wins.
 
 A ring access and a core reset
-   A frame that starts while the bridge sees the core in reset is refused. The
-   bridge sees the reset within 4 ring cycles of ``core_rst_n`` falling, and
-   sees the core out of reset within 4 ring cycles of the core leaving reset,
-   so frames near either edge may be accepted or refused; the order is free.
+   A frame whose access would start while the bridge sees the core in reset
+   is refused. The bridge sees the reset within 4 ring cycles of
+   ``core_rst_n`` falling and holds it for at least 7 ring cycles from then,
+   and it sees the core out of reset within 4 ring cycles of the core leaving
+   reset, or at the end of those 7 cycles, whichever is later. Frames near
+   either edge may be accepted or refused; the order is free.
    An access in flight when the reset comes is marked late. A table write that
    the core has taken completes on every lane it addresses. Register writes
    are cleared by the reset either way.
@@ -205,7 +207,8 @@ A ring access and a ring reset
    byte sent. A write that the core has taken completes on every lane. After
    the bridge leaves reset, the first frame it handles is the first one that
    starts after an idle input cycle. A status read cut off by the reset clears
-   nothing.
+   nothing. A framing error or a refusal by the bridge in the last few ring
+   cycles before a ring reset may be lost from ``STATUS``.
 
 Frames to this chip closer than the minimum spacing
    A frame whose first byte comes fewer than 32 ring cycles after the first byte

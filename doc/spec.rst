@@ -189,15 +189,17 @@ arrived. The worst case is a table read, which takes:
 step                                                        time
 ==========================================================  =============
 request level out of the bridge                             1 ring cycle
-synchronizer into the core, three stages                    3 core cycles
+synchronizer into the core, four stages                     4 core cycles
 station chain to the loader, SRAM read, back to control     up to 14 core cycles
-acknowledge synchronizer into the bridge, three stages      3 ring cycles
+acknowledge synchronizer into the bridge, four stages       4 ring cycles
 read data into the output bytes                             1 ring cycle
 ==========================================================  =============
 
-That is 5 ring cycles plus 17 core cycles (212 ns, about 4.3 ring cycles), so
-about 10 ring cycles at the worst phase, and the design review's estimate of
-about nine agrees. D = 16 leaves six cycles of margin. A write is sent when its
+That is 6 ring cycles plus 18 core cycles (225 ns, about 4.5 ring cycles), so
+about 10 to 11 ring cycles at the worst phase, and the design review's estimate
+of about nine agrees. The register path's own simulation measured 9 to 10 ring
+cycles over about 300 reads at every clock phase. D = 16 leaves five cycles of
+margin. A write is sent when its
 status byte has arrived (ring edge 8), so that a frame that ends early writes
 nothing, and its answer must be back when the status byte leaves at cycle 23.
 
@@ -218,7 +220,10 @@ Inside the core
 The access crosses into ``core_clk`` as a held request (command, register
 address, lane, data) with a two-phase request level, and returns as held read
 data with a two-phase acknowledge level. The held fields have no reset, so a
-reset drops only a level. Each level passes a three-stage synchronizer.
+reset drops only a level. Each level passes a four-stage synchronizer, one
+stage longer than the synchronizer that tells the receiving side of the other
+side's reset, so the reset is always seen before a level change that it
+causes.
 
 Inside the core the registers sit in a daisy-chained ring of stations on gated
 clocks: the input stage's station, one station per lane, the table loader and
@@ -280,7 +285,13 @@ input falls. It leaves reset so that the fourth rising edge after the reset
 input rises is the first at which it works normally. For the core that edge
 may register the first beat of a crossing, and for the ring bridge it may
 sample the idle cycle that the bridge waits for. The reset input must be held
-low for at least 4 cycles of a running clock.
+low for at least 4 cycles of a running clock, and both resets must be asserted
+at power-up, the core reset for at least 16 core cycles.
+
+The control station takes no access for 16 core cycles after the core leaves
+reset, and no access for 20 core cycles after it has seen a ring reset end.
+Both windows cover a handshake level that the other side's reset may still be
+changing.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -292,7 +303,8 @@ every register to its reset value, so ``RUN`` is 0 afterwards, and the tables
 keep their contents. A table write that the core has taken completes on every
 lane it addresses, because the loader and the SRAM pin registers take the
 reset four cycles later than the rest of the core and the loader takes no new
-write once the reset is seen.
+write once the reset is seen. They leave reset together with the rest of the
+core, so the first crossing after the reset finds the SRAM pins ready.
 
 Meanwhile the bridge keeps forwarding bytes. A frame to this chip whose access
 would start while the bridge sees the core in reset is refused and marked, and
