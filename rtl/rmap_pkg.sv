@@ -10,7 +10,6 @@ package rmap_pkg;
   localparam logic [7:0] ADDRESS_CURV_MAX     = 8'h03;
   localparam logic [7:0] ADDRESS_TYPE_MASK_LO = 8'h04;
   localparam logic [7:0] ADDRESS_TYPE_MASK_HI = 8'h05;
-  localparam logic [7:0] ADDRESS_DV_CONTROL   = 8'h08;
 
   // table loader
   localparam logic [7:0] ADDRESS_TABLE_ADDR   = 8'h06;
@@ -20,11 +19,9 @@ package rmap_pkg;
   localparam logic [7:0] ADDRESS_BEAM_HALF    = 8'h10;
   localparam logic [7:0] ADDRESS_BIN_WIDTH_LO = 8'h11;
   localparam logic [7:0] ADDRESS_BIN_WIDTH_HI = 8'h12;
-  localparam logic [7:0] ADDRESS_BEAM_HALF_DV = 8'h13;
   localparam logic [7:0] ADDRESS_PHI_TOL_LO   = 8'h14;
   localparam logic [7:0] ADDRESS_PHI_TOL_HI   = 8'h15;
   localparam logic [7:0] ADDRESS_RING_BOUND   = 8'h20;
-  localparam int         RING_BOUND_WORDS     = 16;
 
   // CONTROL fields
   localparam int CONTROL_RUN       = 0;
@@ -40,7 +37,6 @@ package rmap_pkg;
   localparam int TABLE_ADDR_LANE_MASK = 16;
 
   // frame
-  localparam int FRAME_BYTES     = 8;
   localparam int FORWARD_DELAY   = 16;
   localparam int FRAME_SPACING   = 32;
   localparam int OUTCOME_DONE    = 0;
