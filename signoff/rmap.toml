@@ -8,6 +8,8 @@ gds = "build/rmap/final.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# run-time copy with antenna gate area on the inputs, which the layout is built with
+lef = "build/rmap/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # modes
 [[mode]]

@@ -1,0 +1,137 @@
+# rmap: synthesis, layout to detailed placement, and the floorplan check
+
+include tools/synthesis.mk
+include tools/layout.mk
+include flow/settings.mk
+
+RESULTS ?= build/rmap
+NETLIST ?= $(SYNTH_OUT)
+FUNC_SDC ?= constraints/rmap_func.sdc
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+LAYOUT_TECH_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+LAYOUT_CELL_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SRAM_LEF ?= $(SRAM_KIT)/lef/$(SRAM_MASTER).lef
+SRAM_LEF_RUN ?= $(RESULTS)/views/$(SRAM_MASTER).lef
+RTL_SOURCES ?= $(RTL_FILES)
+
+export PYTHONDONTWRITEBYTECODE := 1
+
+SETTINGS := $(shell sed -n 's/^\([A-Z][A-Z0-9_]*\) *?=.*/\1/p' flow/settings.mk)
+export $(SETTINGS)
+export RESULTS NETLIST FUNC_SDC PLATFORM_DIR LAYOUT_TECH_LEF LAYOUT_CELL_LEF
+export SRAM_LEF_RUN SLOW_LIB SRAM_LIB_RUN RTL_SOURCES
+
+# Settings that each stage reads
+FLOORPLAN_SETTINGS := CORE_UTILIZATION DIE_ASPECT CORE_MARGIN PLACE_SITE SRAM_MASTER \
+    SRAM_EDGE_MIN SRAM_GAP SRAM_TOP_GRID SRAM_TOP_OFFSET MACRO_HALO CHANNEL_MIN \
+    TAP_CELL TAP_DISTANCE
+PIN_SETTINGS := PIN_LAYER_HORIZONTAL_EDGES PIN_CORNER_MARGIN NORTH_PIN_PITCH
+SCAN_SWAP_SETTINGS := TIE_CELL
+POWER_SETTINGS := POWER_NET GROUND_NET RAIL_WIDTH MET4_STRAP_WIDTH MET4_STRAP_PITCH \
+    MET5_STRAP_WIDTH MET5_STRAP_PITCH SUPPLY_PIN_LENGTH MACRO_HALO
+PLACE_SETTINGS := PLACE_DENSITY SIGNAL_LAYERS DONT_USE_CELLS SRAM_MASTER MACRO_HALO \
+    SRAM_REGISTER_DEPTH SRAM_REGISTER_MARGIN SRAM_REGISTER_RUN
+STITCH_SETTINGS := SCAN_MAX_FLOPS SCAN_BUFFER TIE_CELL PIN_LAYER_HORIZONTAL_EDGES NORTH_PIN_PITCH
+DETAIL_SETTINGS := TIE_CELL SIGNAL_LAYERS DONT_USE_CELLS
+ROUTE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENTS DONT_USE_CELLS
+
+stamp = python3 flow/stamp.py $@ $(filter-out FORCE,$^) $(2) tools/layout_stage.tcl -- \
+    $(foreach name,$(1) LAYOUT_ALLOW,'$(name)=$($(name))') 'checks=$(LAYOUT_CHECKS_$(basename $(@F)))'
+
+# One stage: a script of the layout tool, its log and its run time
+define run_stage
+	@echo "$(RESULTS)/$(1)"
+	@start=$$(date +%s); \
+	$(call layout_stage,$(1),$(2)) > $(RESULTS)/$(1).log 2>&1 || { tail -40 $(RESULTS)/$(1).log; exit 1; }; \
+	echo "elapsed_s $$(( $$(date +%s) - start ))" | tee -a $(RESULTS)/$(1).log
+endef
+
+.PHONY: floorplan place groute picture check-floorplan check-floorplan-bad FORCE
+floorplan: $(RESULTS)/4_power.odb
+place: $(RESULTS)/5_3_dplace.odb
+groute: $(RESULTS)/6_groute.odb $(RESULTS)/rmap_congestion.png
+picture: $(RESULTS)/rmap_placed.png
+
+# Run-time views
+$(SRAM_LEF_RUN): $(SRAM_LEF) flow/sram_lef.py
+	@mkdir -p $(@D)
+	python3 flow/sram_lef.py $< $@
+
+# 1 floorplan
+$(RESULTS)/1_floorplan.stamp: FORCE $(NETLIST) $(SRAM_LEF_RUN) $(SRAM_LIB_RUN)
+	@$(call stamp,$(FLOORPLAN_SETTINGS),flow/floorplan.tcl flow/floorplan.py flow/settings.py)
+$(RESULTS)/1_floorplan.odb: $(RESULTS)/1_floorplan.stamp
+	$(call run_stage,1_floorplan,floorplan)
+
+# 2 pins
+$(RESULTS)/2_pins.stamp: FORCE $(RESULTS)/1_floorplan.odb $(NETLIST) doc/hub_pin_order.csv
+	@$(call stamp,$(PIN_SETTINGS),flow/pins.tcl flow/pins.py flow/settings.py)
+$(RESULTS)/2_pins.odb: $(RESULTS)/2_pins.stamp
+	$(call run_stage,2_pins,pins)
+
+# 3 scan flip-flops
+$(RESULTS)/3_scan_swap.stamp: FORCE $(RESULTS)/2_pins.odb
+	@$(call stamp,$(SCAN_SWAP_SETTINGS),flow/scan_swap.tcl)
+$(RESULTS)/3_scan_swap.odb: $(RESULTS)/3_scan_swap.stamp
+	$(call run_stage,3_scan_swap,scan_swap)
+
+# 4 power grid
+$(RESULTS)/4_power.stamp: FORCE $(RESULTS)/3_scan_swap.odb
+	@$(call stamp,$(POWER_SETTINGS),flow/power.tcl)
+$(RESULTS)/4_power.odb: $(RESULTS)/4_power.stamp
+	$(call run_stage,4_power,power)
+
+# 5 placement: global placement, scan chains, detailed placement
+$(RESULTS)/5_1_gplace.stamp: FORCE $(RESULTS)/4_power.odb $(FUNC_SDC) $(SLOW_LIB) $(SRAM_LIB_RUN)
+	@$(call stamp,$(PLACE_SETTINGS),flow/global_place.tcl flow/views.tcl)
+$(RESULTS)/5_1_gplace.odb: $(RESULTS)/5_1_gplace.stamp
+	$(call run_stage,5_1_gplace,global_place)
+
+$(RESULTS)/5_2_stitch.stamp: FORCE $(RESULTS)/5_1_gplace.odb $(RTL_SOURCES)
+	@$(call stamp,$(STITCH_SETTINGS),flow/scan_stitch.tcl)
+$(RESULTS)/5_2_stitch.odb: $(RESULTS)/5_2_stitch.stamp
+	$(call run_stage,5_2_stitch,scan_stitch)
+
+$(RESULTS)/5_3_dplace.stamp: FORCE $(RESULTS)/5_2_stitch.odb $(FUNC_SDC) $(SLOW_LIB) $(SRAM_LIB_RUN)
+	@$(call stamp,$(DETAIL_SETTINGS),flow/detail_place.tcl flow/views.tcl)
+$(RESULTS)/5_3_dplace.odb: $(RESULTS)/5_3_dplace.stamp
+	$(call run_stage,5_3_dplace,detail_place)
+
+# 6 global route, for congestion only
+$(RESULTS)/6_groute.stamp: FORCE $(RESULTS)/5_3_dplace.odb
+	@$(call stamp,$(ROUTE_SETTINGS),flow/global_route.tcl flow/views.tcl)
+$(RESULTS)/6_groute.odb: $(RESULTS)/6_groute.stamp
+	$(call run_stage,6_groute,global_route)
+
+# Pictures of the placed design and of its congestion
+# The viewer skips cells under a pixel, so it draws at full width and the
+# picture is scaled down and reduced to a few colours afterwards.
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(LAYOUT_THREADS) -no_splash -gui -exit flow/picture.tcl
+
+$(RESULTS)/rmap_placed.png: $(RESULTS)/5_3_dplace.odb flow/picture.tcl
+	DEF=$(RESULTS)/5_3_dplace.def PICTURE=$(RESULTS)/picture_full.png PICTURE_WIDTH=1400 \
+	    $(PICTURE_RUN) > $(RESULTS)/picture.log 2>&1 || { tail -20 $(RESULTS)/picture.log; exit 1; }
+	convert $(RESULTS)/picture_full.png -resize 1000x -colors 8 $@
+
+$(RESULTS)/rmap_congestion.png: $(RESULTS)/6_groute.odb flow/picture.tcl
+	DEF=$(RESULTS)/5_3_dplace.def CONGESTION=$(RESULTS)/6_congestion.rpt PICTURE=$(RESULTS)/congestion_full.png \
+	    PICTURE_WIDTH=1600 $(PICTURE_RUN) > $(RESULTS)/congestion_picture.log 2>&1 \
+	    || { tail -20 $(RESULTS)/congestion_picture.log; exit 1; }
+	convert $(RESULTS)/congestion_full.png -colors 16 $@
+
+# Floorplan and scan targets
+CHECK_FLOORPLAN = python3 flow/check_floorplan.py --lef $(LAYOUT_TECH_LEF) --lef $(LAYOUT_CELL_LEF) --lef $(SRAM_LEF_RUN) \
+    --pin-order doc/hub_pin_order.csv --rtl $(RTL_SOURCES)
+
+check-floorplan: $(RESULTS)/5_3_dplace.odb
+	$(CHECK_FLOORPLAN) --floorplan $(RESULTS)/1_floorplan.def --placed $(RESULTS)/5_3_dplace.def \
+	    --flow-scripts flow/global_place.tcl flow/detail_place.tcl flow/global_route.tcl
+
+# A deliberately bad floorplan, which the check must refuse with its own
+# verdict rather than a crash
+check-floorplan-bad: $(SRAM_LEF_RUN)
+	$(CHECK_FLOORPLAN) --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def \
+	    > $(RESULTS)/floorplan_bad.log; test $$? -eq 1
+	cat $(RESULTS)/floorplan_bad.log
+	grep -q 'floorplan and scan targets missed$$' $(RESULTS)/floorplan_bad.log

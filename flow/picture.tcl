@@ -1,0 +1,27 @@
+# Picture of the placed rmap, or of its global-route congestion, drawn by
+# OpenROAD's viewer
+
+read_lef $::env(LAYOUT_TECH_LEF)
+read_lef $::env(LAYOUT_CELL_LEF)
+read_lef $::env(SRAM_LEF_RUN)
+read_def $::env(DEF)
+
+# Cells, SRAMs, blockages and pins; no wires
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Blockages/*" visible true
+gui::set_display_controls "Misc/Instances/names" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+
+# Congestion markers
+# The router's congestion report is read as markers, one for each gcell edge
+# over its capacity.
+if {[info exists ::env(CONGESTION)]} {
+    odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::env(CONGESTION)
+    gui::select_marker_category congestion
+}
+
+# The viewer needs the area in a batch run, or it draws nothing.
+save_image -area [ord::get_die_area] -width $::env(PICTURE_WIDTH) $::env(PICTURE)

@@ -1,0 +1,65 @@
+# Layout settings of rmap, by stage
+# The stage scripts read these from the environment, and flow/settings.py reads
+# this file for the Python steps and the floorplan check.
+
+# Floorplan
+# The margin is six rows, since rows start on whole row heights from the die's
+# corner.
+CORE_UTILIZATION ?= 44
+DIE_ASPECT ?= 2.5
+CORE_MARGIN ?= 16.32
+PLACE_SITE ?= unithd
+
+# SRAM columns
+# The top edges sit 0.8 um above a multiple of 6.9 um, where these SRAMs are
+# known to route without overflow at their pins. Channels narrower than
+# CHANNEL_MIN get a soft placement blockage, because the placer fills them and
+# global routing then overflows at their mouths.
+SRAM_MASTER ?= sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_EDGE_MIN ?= 30
+SRAM_GAP ?= 80
+SRAM_TOP_GRID ?= 6.9
+SRAM_TOP_OFFSET ?= 0.8
+MACRO_HALO ?= 4
+CHANNEL_MIN ?= 60
+
+# Taps
+TAP_CELL ?= sky130_fd_sc_hd__tapvpwrvgnd_1
+TAP_DISTANCE ?= 14
+
+# Pins
+PIN_LAYER_HORIZONTAL_EDGES ?= met2
+PIN_CORNER_MARGIN ?= 40
+NORTH_PIN_PITCH ?= 4.6
+
+# Power grid
+POWER_NET ?= VDD
+GROUND_NET ?= VSS
+RAIL_WIDTH ?= 0.48
+MET4_STRAP_WIDTH ?= 1.6
+MET4_STRAP_PITCH ?= 110.4
+MET5_STRAP_WIDTH ?= 3.2
+MET5_STRAP_PITCH ?= 40.8
+SUPPLY_PIN_LENGTH ?= 3.2
+
+# Placement
+# Probe cells have shapes on every layer, and the low-power cells need other
+# supplies.
+DONT_USE_CELLS ?= sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+# A density of 0.55 drew the logic into the middle of the die, where global
+# routing overflowed, and 0.30 spreads it over the slices.
+# The SRAM pin registers sit at most SRAM_REGISTER_DEPTH from the SRAM's halo.
+PLACE_DENSITY ?= 0.30
+SRAM_REGISTER_DEPTH ?= 30
+SRAM_REGISTER_MARGIN ?= 20
+SRAM_REGISTER_RUN ?= 6
+SRAM_REGISTER_DISTANCE ?= 100
+TIE_CELL ?= sky130_fd_sc_hd__conb_1
+SCAN_MAX_FLOPS ?= 1000
+SCAN_BUFFER ?= sky130_fd_sc_hd__buf_2
+
+# Global route
+# The adjustments hold back part of each layer's tracks for detailed routing.
+SIGNAL_LAYERS ?= met1-met4
+CLOCK_LAYERS ?= met3-met4
+LAYER_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.1 met4 0.1
