@@ -1,0 +1,31 @@
+Runs
+====
+
+One row per run that decided something. Timing is at ss_100C_1v60 with the
+SRAM's typical view (so every SRAM path figure is an estimate), 5% derates and
+0.37 ns of setup uncertainty. Area is the standard-cell area without taps. Each
+run has a short record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow (tracks)
+     - DRC
+     - cells
+     - area (um2)
+   * - `r01 <r01_trial_placement.rst>`_
+     - 944f0eb
+     - global route
+     - -0.699
+     - -2.059
+     - +0.155
+     - 172
+     - not routed
+     - 39,383
+     - 395,327
