@@ -109,7 +109,13 @@ module rmap_lane_station
     if (core_reset) begin
       ring_bound <= '0;
     end else if (write_access && ring_bound_access) begin
-      ring_bound[32*ring_bound_word +: 32] <= station_in_data;
+      // A constant part select per word: one open-source reader keeps only
+      // word 0 of an indexed part-select write.
+      for (int word = 0; word < 16; word++) begin
+        if (ring_bound_word == 4'(word)) begin
+          ring_bound[32*word +: 32] <= station_in_data;
+        end
+      end
     end
   end
 
