@@ -23,8 +23,8 @@ the runs recorded in the table of runs.
      - serious
      - Ring 7 runs from its boundary to the top of the z range, and a ring
        whose boundaries are out of order is never selected.
-     - ``test=geometry`` (ring 7, top of z, out-of-order boundaries), model
-       self-test
+     - ``test=corners`` (ring 7, top of z, out-of-order boundaries),
+       ``test=random``, model self-test
    * - R2
      - A gated idle lane repeats an old mask: slot 0 used in crossing n and
        empty in n + 1 gets n's mask into n + 1.
@@ -33,7 +33,8 @@ the runs recorded in the table of runs.
        without objects, its gate stays open until the last object has left
        the accumulator, and reset clears valid bits, selects and
        accumulators.
-     - ``test=random`` (sparse slots, RUN cleared after a full crossing)
+     - ``test=sparse`` (a slot used, then empty), ``test=random``,
+       ``test=run_change`` (RUN cleared after a full crossing)
    * - R3
      - A core reset right after the bridge raised a request replays the write
        on the cleared configuration once the reset ends.
@@ -57,7 +58,7 @@ the runs recorded in the table of runs.
      - serious
      - Only the returned bits are cleared, only once the frame's status byte
        leaves marked done, and a set wins over a clear in the same cycle.
-     - ``test=ring_reset`` (reset between read and delivery), ``test=errors``
+     - ``test=ring_reset`` (reset between read and delivery), ``test=ring_errors``
        (event in the clearing cycle)
    * - R6
      - After a ring reset ends mid-frame a payload byte is taken as a chip
@@ -67,7 +68,7 @@ the runs recorded in the table of runs.
      - Frames are separated by an idle cycle, the bridge ignores bytes after
        its reset until an idle cycle, short and long frames are framing
        errors, and frames to one chip closer than 32 ring cycles are refused.
-     - ``test=ring_reset`` (mid-frame), ``test=errors`` (spacing, framing)
+     - ``test=ring_reset`` (mid-frame), ``test=ring_errors`` (spacing, framing)
    * - R7
      - The SRAM address pins are on three faces and their 0.04 ns slew limit
        is met by no cell at the slow corner.
@@ -123,7 +124,7 @@ the runs recorded in the table of runs.
      - minor
      - The sticky bits and their set logic sit on an ungated leaf, with room
        for one more bit.
-     - ``test=errors`` (event while the ring is idle, read afterwards)
+     - ``test=ring_errors`` (event while the ring is idle, read afterwards)
    * - R15
      - SRAM clock pins draw 9.6 pJ an edge whatever the select, so the unused
        curvature port 1 clocks waste about 6 mW.

@@ -102,10 +102,17 @@ late      100    no answer from the core by the time the status byte leaves, bec
                  not have been performed, and a table write never in part
 ========  =====  ====================================================================
 
+Reads are sent to the core when byte 2 arrives and writes when byte 7 arrives,
+and the bridge decides its own refusals at that moment. A frame counts as
+accepted, for the spacing of the next one, when its access is sent to the
+core, whatever the core answers. A frame that the bridge refuses, and a short
+write frame, which is never sent, do not count.
+
 A refusal by the core sets ``STATUS.REFUSED``, and so does a refusal for spacing
 or for an access without answer. A refusal while the core is in reset sets no
-status bit, since the core is being reset. Reads are sent to the core when
-byte 2 arrives and writes when byte 7 arrives.
+status bit, since the core is being reset. A frame that ends before its send
+point is a framing error only, so it sets ``STATUS.FRAMING`` and not
+``STATUS.REFUSED`` even when it came too close.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -192,13 +199,15 @@ A ``STATUS`` read and a sticky event in the same cycle
    cleared. A set in the same cycle as the clear wins.
 
 A ring access and a core reset
-   A frame whose access would start while the bridge sees the core in reset
-   is refused. The bridge sees the reset within 4 ring cycles of
+   A frame whose access would be sent (byte 2 of a read, byte 7 of a write)
+   while the bridge sees the core in reset is refused. The bridge sees the reset within 4 ring cycles of
    ``core_rst_n`` falling and holds it for at least 7 ring cycles from then,
    and it sees the core out of reset within 4 ring cycles of the core leaving
    reset, or at the end of those 7 cycles, whichever is later. Frames near
    either edge may be accepted or refused; the order is free.
-   An access in flight when the reset comes is marked late. A table write that
+   An access in flight when the reset comes is marked late. One whose answer
+   came just before the reset may leave marked done or late; the order is
+   free. A table write that
    the core has taken completes on every lane it addresses. Register writes
    are cleared by the reset either way.
 
