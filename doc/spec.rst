@@ -273,9 +273,10 @@ synchronously. Each enters its own domain through a reset synchronizer whose
 first stage is cleared at once, so a pulse of any length is caught, and whose
 output acts on the domain's registers as a synchronous reset. No register is
 then cleared in the middle of a cycle, and so an SRAM input or an SRAM clock
-enable can never change inside its setup window (issue case 1, finding R16).
+enable can never change inside its setup window (findings R16 and S1 of the
+design review).
 The other domain learns of a reset through a synchronizer of the same kind and
-uses it as synchronous control only (issue case 2).
+uses it as synchronous control only (finding S2).
 
 Timing of a reset in its own domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,144 @@
+# The project's own checks, beside sign-off
+#   make checks          every check on the current build
+#   make checks-bad      every check on its deliberately bad case in tests/cases
+# Until the routed DEF exists, the layout checks can be pointed at the placed
+# one: make checks FINAL_DEF=build/rmap/5_3_dplace.def
+
+CHECKS_MK_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+include $(CHECKS_MK_DIR)/../tools/checks_sim.mk
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+RESULTS ?= build/rmap
+CHECKS_DIR ?= build/checks
+CHECKS_THREADS ?= 3
+
+# Inputs
+FINAL_DEF ?= $(RESULTS)/final.def
+SYNTH_NETLIST ?= $(RESULTS)/synth.v
+SCAN_DEF ?= $(FINAL_DEF)
+SCAN_NETLIST ?= $(CHECKS_DIR)/$(notdir $(basename $(SCAN_DEF))).v
+SCAN_CHAINS ?= $(RESULTS)/5_2_scan_chains.tsv
+CHECKS_FLOORPLAN_DEF ?= $(RESULTS)/1_floorplan.def
+CHECKS_SDC ?= constraints/rmap_func.sdc
+CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Kit views
+CHECKS_KIT := $(PDK_ROOT)/sky130A/libs.ref
+CHECKS_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+CHECKS_SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+CHECKS_LEFS = $(CHECKS_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(CHECKS_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+    $(CHECKS_KIT)/sky130_sram_macros/lef/$(CHECKS_SRAM).lef
+CHECKS_MODELS = $(CHECKS_KIT)/sky130_fd_sc_hd/verilog/primitives.v $(CHECKS_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+    $(CHECKS_KIT)/sky130_sram_macros/verilog/$(CHECKS_SRAM).v
+CHECKS_SLOW_LIB = $(CHECKS_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CHECKS_FAST_LIB = $(CHECKS_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+CHECKS_SRAM_LIB = $(CHECKS_KIT)/sky130_sram_macros/lib/$(CHECKS_SRAM)_TT_1p8V_25C.lib
+CHECKS_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+# Limits
+# The planned size is the requirements' 37,000 placed cells. The clock figures
+# are the team's targets for both clocks, at both corners.
+PLANNED_CELLS := 37000
+DIE_ASPECT_TARGET := 2.5
+CLOCK_LIMITS := --limit core_clk 0.30 2.5 --limit ring_clk 0.30 2.5
+
+CHECK_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3 $(CHECKS_MK_DIR)
+CHECKS_TIMER := openroad -threads $(CHECKS_THREADS) -no_splash -exit
+
+SCAN_SHIFT = $(CHECK_PYTHON)/scan_shift.py --models $(CHECKS_MODELS) --simulate '$(CHECKS_SIMULATE)'
+# Both resets are held for the shortest time that the specification allows at
+# power-up, and a domain works from the fourth rising edge after its release.
+# The interface holds req_data and req_bx at 0 while req_valid is 0, and leaves
+# ring_out_data free while ring_out_valid is 0.
+RESET_STATE = $(CHECK_PYTHON)/reset_state.py --models $(CHECKS_MODELS) --simulate '$(CHECKS_SIMULATE)' \
+    --core-period 12.475 --ring-period 50 --core-reset-cycles 16 --ring-reset-cycles 4 --settle-cycles 4 \
+    --control core_clk:req_valid core_clk:req_first ring_clk:ring_out_valid \
+    --quiet req_valid:req_data req_valid:req_bx
+RESET_STRUCTURE = $(CHECK_PYTHON)/reset_structure.py --liberty $(CHECKS_SLOW_LIB) --rtl $(CHECKS_RTL) \
+    --resets core_rst_n ring_rst_n --macros $(CHECKS_SRAM)
+SIZES = $(CHECK_PYTHON)/sizes.py --lef $(CHECKS_LEFS) --planned-cells $(PLANNED_CELLS) --aspect $(DIE_ASPECT_TARGET)
+CLOCK_SKEW = $(CHECK_PYTHON)/clock_skew.py --lef $(CHECKS_LEFS) $(CLOCK_LIMITS) --timer '$(CHECKS_TIMER)' \
+    --corner ss_100C_1v60 '$(CHECKS_SLOW_LIB) $(CHECKS_SRAM_LIB)' $(CHECKS_RC_RULES).max.calibre \
+    --corner ff_n40C_1v95 '$(CHECKS_FAST_LIB) $(CHECKS_SRAM_LIB)' $(CHECKS_RC_RULES).min.calibre \
+    --estimate $(CHECKS_PLATFORM)/setRC.tcl
+
+CHECK_TARGETS := check-scan check-reset-state check-reset-structure check-sizes check-clock-skew
+BAD_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
+
+.PHONY: checks checks-bad $(CHECK_TARGETS) $(BAD_TARGETS)
+
+# Every check runs, and the target fails at the end if any of them failed.
+checks checks-bad:
+	@failed=0; \
+	for target in $(if $(filter checks,$@),$(CHECK_TARGETS),$(BAD_TARGETS)); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=$$((failed + 1)); \
+	done; \
+	echo "$@: $$failed of $(words $(CHECK_TARGETS)) failed"; \
+	test $$failed -eq 0
+
+# Netlist of the layout
+# The DEF is no prerequisite, so that a check never starts the layout flow.
+# Its netlist is written again whenever the DEF is newer.
+LAYOUT_NETLIST = \
+	if [ "$(SCAN_NETLIST)" = "$(CHECKS_DIR)/$(notdir $(basename $(SCAN_DEF))).v" ]; then \
+	    test -f $(SCAN_DEF) || { echo "$(1): FAIL could not run: no DEF $(SCAN_DEF)"; exit 2; }; \
+	    mkdir -p $(CHECKS_DIR); \
+	    if [ ! -f $(SCAN_NETLIST) ] || [ $(SCAN_DEF) -nt $(SCAN_NETLIST) ]; then \
+	        TECH_LEF=$(word 1,$(CHECKS_LEFS)) CELL_LEF=$(word 2,$(CHECKS_LEFS)) SRAM_LEF=$(word 3,$(CHECKS_LEFS)) \
+	        DEF=$(SCAN_DEF) NETLIST_OUT=$(SCAN_NETLIST) timeout 600 $(CHECKS_TIMER) $(CHECKS_MK_DIR)/netlist_from_def.tcl \
+	            > $(SCAN_NETLIST).log 2>&1 \
+	        || { rm -f $(SCAN_NETLIST); echo "$(1): FAIL could not run: no netlist from $(SCAN_DEF), see $(SCAN_NETLIST).log"; exit 2; }; \
+	    fi; \
+	fi
+
+# Checks on the current build
+check-scan:
+	@$(call LAYOUT_NETLIST,scan shift)
+	@$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECKS_DIR)/scan
+
+check-reset-state:
+	@$(RESET_STATE) --netlist $(SYNTH_NETLIST) --work $(CHECKS_DIR)/reset_state
+
+# The synthesized netlist and the layout's, since layout adds buffers on the
+# reset nets
+check-reset-structure:
+	@$(RESET_STRUCTURE) --netlist $(SYNTH_NETLIST)
+	@$(call LAYOUT_NETLIST,reset structure)
+	@$(RESET_STRUCTURE) --netlist $(SCAN_NETLIST)
+
+check-sizes:
+	@$(SIZES) --floorplan $(CHECKS_FLOORPLAN_DEF) --final $(FINAL_DEF)
+
+check-clock-skew:
+	@$(CLOCK_SKEW) --def $(FINAL_DEF) --sdc $(CHECKS_SDC) --work $(CHECKS_DIR)/clock_skew
+
+# Bad cases
+# Each check must refuse its case with exit code 1 and name the planted fault.
+# Exit code 2, a check that could not run, does not count as refusing.
+check-scan-bad: BAD_RUN = $(SCAN_SHIFT) --netlist tests/cases/scan_bad.v --chains tests/cases/scan_bad.tsv \
+    --work $(CHECKS_DIR)/scan_bad
+check-scan-bad: BAD_FOUND = chain 1 .*comes out after 2 cycles.*chain 2 .*never comes out intact
+
+check-reset-state-bad: BAD_RUN = $(RESET_STATE) --netlist tests/cases/reset_state_bad.v \
+    --work $(CHECKS_DIR)/reset_state_bad
+check-reset-state-bad: BAD_FOUND = req_first is unknown
+
+check-reset-structure-bad: BAD_RUN = $(RESET_STRUCTURE) --netlist tests/cases/reset_structure_bad.v
+check-reset-structure-bad: BAD_FOUND = outside a reset synchronizer.s first stage, such as u_output.req_valid
+
+check-sizes-bad: BAD_RUN = $(SIZES) --floorplan tests/cases/layout_bad.def --final tests/cases/layout_bad.def
+check-sizes-bad: BAD_FOUND = 8 placed cells miss the planned .*corrected in the documents.*not 2.5
+
+check-clock-skew-bad: BAD_RUN = $(CLOCK_SKEW) --def tests/cases/layout_bad.def --sdc tests/cases/layout_bad.sdc \
+    --work $(CHECKS_DIR)/clock_skew_bad
+check-clock-skew-bad: BAD_FOUND = ss_100C_1v60: core_clk insertion [0-9.]+ ns, skew [0-9.]+ ns, [^;]*skew over 0.3 and insertion over 2.5
+
+$(BAD_TARGETS):
+	@mkdir -p $(CHECKS_DIR)
+	@$(BAD_RUN) > $(CHECKS_DIR)/$@.log 2>&1; status=$$?; cat $(CHECKS_DIR)/$@.log; \
+	if [ $$status -eq 1 ] && grep -Eq -- '$(BAD_FOUND)' $(CHECKS_DIR)/$@.log; then \
+	    echo "$@: refused as it must be"; \
+	else \
+	    echo "$@: FAIL the planted fault was not found (exit code $$status)"; exit 1; \
+	fi
