@@ -4,18 +4,32 @@
 # constraint or setting (an SDC object that matches nothing, say), and on the
 # checks named for it below.
 
-LAYOUT_THREADS := 4
+LAYOUT_THREADS := 8
 
 # Messages that may pass
 # STA-9790: the SRAM Liberty's default_connection_class, which timing ignores.
-LAYOUT_ALLOW := STA-9790
+# STA-9719: the fast library repeats the slow one's cells, as it must. Each
+# scene takes its delays from its own library list (define_scene -liberty).
+# STA-1556: the end-of-stage checks name no scene and take the first, which is
+# the slow corner that they are meant to judge.
+# DRT-9890: current density and metal density rules of the technology LEF,
+# which the router does not hold. Current density is judged from the drop
+# analysis, and metal density by the sign-off decks.
+LAYOUT_ALLOW := STA-9790 STA-9719 STA-1556 DRT-9890
 
 # Checks at the end of a stage
 # timed: no unconstrained endpoint. power_grid: every supply pin on a whole
-# net. placement: every cell and macro legal.
+# net. placement: every cell and macro legal. clocked: every register on a
+# built tree. routed, route_violations, antennas: every net routed, with no
+# marker of the router's checker and no antenna fault.
+LAYOUT_CHECKS_4_power := power_grid
 LAYOUT_CHECKS_5_1_gplace := timed
 LAYOUT_CHECKS_5_3_dplace := placement power_grid timed
 LAYOUT_CHECKS_6_groute := placement power_grid timed
+LAYOUT_CHECKS_7_cts := placement power_grid timed clocked
+LAYOUT_CHECKS_8_groute := placement power_grid timed
+LAYOUT_CHECKS_9_droute := routed route_violations antennas
+LAYOUT_CHECKS_10_final := placement power_grid routed route_violations antennas
 
 # $(call layout_stage,STAGE,SCRIPT) runs flow/SCRIPT.tcl and records the run in
 # $(RESULTS)/STAGE.run.json.
