@@ -1,4 +1,4 @@
-# rmap: synthesis, layout to detailed placement, and the floorplan check
+# rmap: synthesis, layout to GDS, and the floorplan check
 
 include tools/synthesis.mk
 include tools/layout.mk
@@ -7,6 +7,7 @@ include flow/settings.mk
 RESULTS ?= build/rmap
 NETLIST ?= $(SYNTH_OUT)
 FUNC_SDC ?= constraints/rmap_func.sdc
+SHIFT_SDC ?= constraints/rmap_shift.sdc
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 LAYOUT_TECH_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
@@ -14,13 +15,19 @@ LAYOUT_CELL_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SRAM_LEF ?= $(SRAM_KIT)/lef/$(SRAM_MASTER).lef
 SRAM_LEF_RUN ?= $(RESULTS)/views/$(SRAM_MASTER).lef
 RTL_SOURCES ?= $(RTL_FILES)
+FAST_LIB ?= $(SC_HD)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+RC_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+RC_RULES_MAX ?= $(RC_RULES).max.calibre
+RC_RULES_MIN ?= $(RC_RULES).min.calibre
+CELL_GDS ?= $(SC_HD)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS ?= $(SRAM_KIT)/gds/$(SRAM_MASTER).gds
 
 export PYTHONDONTWRITEBYTECODE := 1
 
 SETTINGS := $(shell sed -n 's/^\([A-Z][A-Z0-9_]*\) *?=.*/\1/p' flow/settings.mk)
 export $(SETTINGS)
-export RESULTS NETLIST FUNC_SDC PLATFORM_DIR LAYOUT_TECH_LEF LAYOUT_CELL_LEF
-export SRAM_LEF_RUN SLOW_LIB SRAM_LIB_RUN RTL_SOURCES
+export RESULTS NETLIST FUNC_SDC SHIFT_SDC PLATFORM_DIR LAYOUT_TECH_LEF LAYOUT_CELL_LEF
+export SRAM_LEF_RUN SLOW_LIB SRAM_LIB_RUN RTL_SOURCES FAST_LIB RC_RULES_MAX RC_RULES_MIN
 
 # Settings that each stage reads
 FLOORPLAN_SETTINGS := CORE_UTILIZATION DIE_ASPECT CORE_MARGIN PLACE_SITE SRAM_MASTER \
@@ -35,6 +42,11 @@ PLACE_SETTINGS := PLACE_DENSITY SIGNAL_LAYERS DONT_USE_CELLS SRAM_MASTER MACRO_H
 STITCH_SETTINGS := SCAN_MAX_FLOPS SCAN_BUFFER TIE_CELL PIN_LAYER_HORIZONTAL_EDGES NORTH_PIN_PITCH
 DETAIL_SETTINGS := TIE_CELL SIGNAL_LAYERS DONT_USE_CELLS
 ROUTE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENTS DONT_USE_CELLS
+CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_MAX_SKEW HOLD_MARGIN \
+    TIE_CELL SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS
+FINAL_ROUTE_SETTINGS := $(ROUTE_SETTINGS) ANTENNA_DIODE ANTENNA_MARGIN HOLD_MARGIN SLEW_MARGIN TIE_CELL
+DETAIL_ROUTE_SETTINGS := SIGNAL_LAYERS DONT_USE_CELLS
+FINISH_SETTINGS := FILL_CELLS POWER_NET GROUND_NET DONT_USE_CELLS
 
 stamp = python3 flow/stamp.py $@ $(filter-out FORCE,$^) $(2) tools/layout_stage.tcl -- \
     $(foreach name,$(1) LAYOUT_ALLOW,'$(name)=$($(name))') 'checks=$(LAYOUT_CHECKS_$(basename $(@F)))'
@@ -47,11 +59,16 @@ define run_stage
 	echo "elapsed_s $$(( $$(date +%s) - start ))" | tee -a $(RESULTS)/$(1).log
 endef
 
-.PHONY: floorplan place groute picture check-floorplan check-floorplan-bad FORCE
+.PHONY: floorplan place groute cts route gds picture routed-picture ci-flow \
+    check-floorplan check-floorplan-bad FORCE
 floorplan: $(RESULTS)/4_power.odb
 place: $(RESULTS)/5_3_dplace.odb
 groute: $(RESULTS)/6_groute.odb $(RESULTS)/rmap_congestion.png
+cts: $(RESULTS)/7_cts.odb
+route: $(RESULTS)/final.def
+gds: $(RESULTS)/final.gds
 picture: $(RESULTS)/rmap_placed.png
+routed-picture: $(RESULTS)/rmap_routed.png
 
 # Run-time views
 $(SRAM_LEF_RUN): $(SRAM_LEF) flow/sram_lef.py
@@ -104,6 +121,49 @@ $(RESULTS)/6_groute.stamp: FORCE $(RESULTS)/5_3_dplace.odb
 $(RESULTS)/6_groute.odb: $(RESULTS)/6_groute.stamp
 	$(call run_stage,6_groute,global_route)
 
+# 7 clock trees, then setup and hold repair
+$(RESULTS)/7_cts.stamp: FORCE $(RESULTS)/5_3_dplace.odb $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIB_RUN)
+	@$(call stamp,$(CTS_SETTINGS),flow/clock_tree.tcl flow/corners.tcl flow/setup_repair.tcl)
+$(RESULTS)/7_cts.odb: $(RESULTS)/7_cts.stamp
+	$(call run_stage,7_cts,clock_tree)
+
+# 8 global route and antennas
+$(RESULTS)/8_groute.stamp: FORCE $(RESULTS)/7_cts.odb $(SRAM_LEF_RUN)
+	@$(call stamp,$(FINAL_ROUTE_SETTINGS),flow/route_global.tcl flow/corners.tcl)
+$(RESULTS)/8_groute.odb: $(RESULTS)/8_groute.stamp
+	$(call run_stage,8_groute,route_global)
+
+# 9 detailed route
+$(RESULTS)/9_droute.stamp: FORCE $(RESULTS)/8_groute.odb
+	@$(call stamp,$(DETAIL_ROUTE_SETTINGS),flow/route_detail.tcl flow/corners.tcl)
+$(RESULTS)/9_droute.odb: $(RESULTS)/9_droute.stamp
+	$(call run_stage,9_droute,route_detail)
+
+# 10 fill, and the final database and DEF
+$(RESULTS)/10_final.stamp: FORCE $(RESULTS)/9_droute.odb
+	@$(call stamp,$(FINISH_SETTINGS),flow/finish.tcl)
+$(RESULTS)/final.odb: $(RESULTS)/10_final.stamp
+	$(call run_stage,10_final,finish)
+$(RESULTS)/final.def: $(RESULTS)/final.odb ;
+
+# GDS of the routed block, merged from the cells' and the SRAM's own layouts
+# The DEF is read from its own folder, where the layer map finds the LEFs that
+# its vias come from.
+$(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds.py $(SRAM_LEF_RUN)
+	klayout -zz -r flow/gds.py -rd def_file=$(abspath $(RESULTS)/final.def) -rd out=$(abspath $@) \
+	    -rd tech_lef=$(abspath $(LAYOUT_TECH_LEF)) -rd cell_lef=$(abspath $(LAYOUT_CELL_LEF)) \
+	    -rd sram_lef=$(abspath $(SRAM_LEF_RUN)) -rd layer_map=$(abspath $(PLATFORM_DIR)/sky130hd.lyt) \
+	    -rd cell_gds=$(CELL_GDS) -rd sram_gds=$(SRAM_GDS) > $(RESULTS)/gds.log 2>&1 \
+	    || { tail -20 $(RESULTS)/gds.log; exit 1; }
+	tail -3 $(RESULTS)/gds.log
+
+# Flow through global placement, for CI
+# Each stage fails on its own checks: an SDC object that matches nothing stops
+# any stage, the power stage checks that every supply pin is on its net, the
+# floorplan holds the SRAMs to legal sites, and global placement fails on an
+# unconstrained endpoint.
+ci-flow: $(RESULTS)/5_1_gplace.odb
+
 # Pictures of the placed design and of its congestion
 # The viewer skips cells under a pixel, so it draws at full width and the
 # picture is scaled down and reduced to a few colours afterwards.
@@ -119,6 +179,12 @@ $(RESULTS)/rmap_congestion.png: $(RESULTS)/6_groute.odb flow/picture.tcl
 	    PICTURE_WIDTH=1600 $(PICTURE_RUN) > $(RESULTS)/congestion_picture.log 2>&1 \
 	    || { tail -20 $(RESULTS)/congestion_picture.log; exit 1; }
 	convert $(RESULTS)/congestion_full.png -colors 16 $@
+
+# Picture of the routed design
+$(RESULTS)/rmap_routed.png: $(RESULTS)/final.def flow/picture.tcl
+	DEF=$(RESULTS)/final.def ROUTED=1 PICTURE=$(RESULTS)/routed_full.png PICTURE_WIDTH=1400 \
+	    $(PICTURE_RUN) > $(RESULTS)/routed_picture.log 2>&1 || { tail -20 $(RESULTS)/routed_picture.log; exit 1; }
+	convert $(RESULTS)/routed_full.png -resize 1000x -colors 16 $@
 
 # Floorplan and scan targets
 CHECK_FLOORPLAN = python3 flow/check_floorplan.py --lef $(LAYOUT_TECH_LEF) --lef $(LAYOUT_CELL_LEF) --lef $(SRAM_LEF_RUN) \

@@ -5,6 +5,11 @@ read_db $results/5_2_stitch.odb
 source flow/views.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
+# Port buffers
+# Every hub and ring port gets a buffer of its own, so that no port drives
+# logic directly.
+buffer_ports
+
 # Limits and the scan_en tree
 # scan_en is held at 0 by case analysis in the functional mode, so repair
 # buffers it only when asked to. The tree serves the shift mode.
@@ -31,6 +36,14 @@ optimize_mirroring
 # legalize once more behind it.
 estimate_parasitics -placement
 repair_design -case_ports
+
+# Setup repair
+# The eta index is a ripple subtraction in the input stage whose result runs
+# to the address registers at the far SRAM faces. Synthesis saw none of that
+# wire, so these few paths are repaired here.
+source flow/setup_repair.tcl
+estimate_parasitics -placement
+repair_failing_setup
 detailed_placement
 foreach inst $registers {
     $inst setPlacementStatus PLACED

@@ -69,6 +69,30 @@ dict for {key inst} $srams {
     $inst setPlacementStatus FIRM
 }
 
+# Legal SRAM places
+# Each SRAM must lie inside the core, on the manufacturing grid, and clear of
+# the others, or the flow stops here rather than at detailed placement.
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core [$block getCoreArea]
+set placed [dict values $srams]
+foreach inst $placed {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "floorplan: SRAM [$inst getName] lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        error "floorplan: SRAM [$inst getName] is off the manufacturing grid"
+    }
+    foreach other $placed {
+        set near [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax]
+                && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+            error "floorplan: SRAMs [$inst getName] and [$other getName] overlap"
+        }
+    }
+}
+
 # Channel blockages
 foreach box $channel_blockages {
     create_blockage -region $box -soft

@@ -1,5 +1,5 @@
-# Picture of the placed rmap, or of its global-route congestion, drawn by
-# OpenROAD's viewer
+# Picture of the placed or routed rmap, or of its global-route congestion,
+# drawn by OpenROAD's viewer
 
 read_lef $::env(LAYOUT_TECH_LEF)
 read_lef $::env(LAYOUT_CELL_LEF)
@@ -14,6 +14,14 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Misc/Instances/names" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
+
+# Signal wires of the routed design, without the power grid
+if {[info exists ::env(ROUTED)]} {
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+}
 
 # Congestion markers
 # The router's congestion report is read as markers, one for each gcell edge

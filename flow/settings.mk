@@ -58,8 +58,28 @@ TIE_CELL ?= sky130_fd_sc_hd__conb_1
 SCAN_MAX_FLOPS ?= 1000
 SCAN_BUFFER ?= sky130_fd_sc_hd__buf_2
 
+# Clock tree
+# The skew bound keeps the registers on port paths well inside sign-off's
+# window around the mean arrival, and stops the tree builder from spending
+# skew on timing.
+CTS_BUFFERS ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CTS_ROOT_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
+CTS_LEAF_BUFFER ?= sky130_fd_sc_hd__clkbuf_4
+CTS_MAX_SKEW ?= 0.25
+HOLD_MARGIN ?= 0.15
+SLEW_MARGIN ?= 20
+
 # Global route
 # The adjustments hold back part of each layer's tracks for detailed routing.
 SIGNAL_LAYERS ?= met1-met4
 CLOCK_LAYERS ?= met3-met4
 LAYER_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.1 met4 0.1
+
+# Antennas
+# The margin keeps each net well under the rule, since the SRAM pins carry
+# only the gate area that the run-time LEF gives them.
+ANTENNA_DIODE ?= sky130_fd_sc_hd__diode_2
+ANTENNA_MARGIN ?= 30
+
+# Fill
+FILL_CELLS ?= sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

@@ -1,0 +1,88 @@
+# Clock trees of rmap, then setup and hold repair at both corners
+
+set results $::env(RESULTS)
+read_db $results/5_3_dplace.odb
+source flow/corners.tcl
+source flow/setup_repair.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+
+# Trees of core_clk and ring_clk
+# The lane gates each feed a whole slice, so a single gate gets its clock
+# nearly 3 ns before its registers and the enable path loses that time. The
+# gates may be copied, each copy near its own part of the slice. The SRAM
+# clock pins sit behind the lanes' SRAM gates and are balanced with the flops.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    -max_skew $::env(CTS_MAX_SKEW) -clone_clock_gates
+detailed_placement
+
+# Clock nets without a buffer
+# The tree builder may leave a gate or port with ten registers or fewer
+# driving them directly, which counts as no tree at sign-off.
+set block [ord::get_db_block]
+set roots {}
+foreach inst [$block getInsts] {
+    if {[regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
+        lappend roots [[$inst findITerm GCLK] getNet]
+    }
+}
+foreach port {core_clk ring_clk} {
+    lappend roots [[$block findBTerm $port] getNet]
+}
+set mended 0
+foreach net $roots {
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        insert_buffer -net [$net getName] -buffer_cell $::env(CTS_LEAF_BUFFER) \
+            -buffer_name clock_leaf -net_name clock_leaf
+        incr mended
+    }
+}
+puts "clock_tree: $mended clock nets given a buffer"
+detailed_placement
+
+# Port delays follow the tree
+# With the tree built, the SDC counts every port delay from the mean clock
+# arrival at the registers.
+set ::clock_tree_built 1
+read_modes
+report_clock_latency -digits 3
+report_clock_skew -digits 3
+report_corners placement
+
+# Limits, then setup at the slow corner
+# The lanes' SRAM enables now drive the copied gates, and the tree moved
+# cells, so the slew and load limits are repaired first.
+estimate_parasitics -placement
+repair_limits
+estimate_parasitics -placement
+repair_failing_setup
+detailed_placement
+
+# Hold at both corners
+set_extraction_rules_file $::env(RC_RULES_MIN)
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+set_extraction_rules_file $::env(RC_RULES_MAX)
+
+global_connect
+check_placement -verbose
+
+# Results
+report_design_area
+report_corners placement
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end -digits 3
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set scan_en [[$block findBTerm scan_en] getNet]
+puts "scan_en drives [llength [$scan_en getITerms]] pins"
+
+write_db $results/7_cts.odb
+write_def $results/7_cts.def
