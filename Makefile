@@ -1,8 +1,10 @@
 # rmap: synthesis, layout to GDS, and the floorplan check
 
 include tools/synthesis.mk
+include tools/equivalence.mk
 include tools/layout.mk
 include flow/settings.mk
+include checks/checks.mk
 
 RESULTS ?= build/rmap
 NETLIST ?= $(SYNTH_OUT)
@@ -201,3 +203,34 @@ check-floorplan-bad: $(SRAM_LEF_RUN)
 	    > $(RESULTS)/floorplan_bad.log; test $$? -eq 1
 	cat $(RESULTS)/floorplan_bad.log
 	grep -q 'floorplan and scan targets missed$$' $(RESULTS)/floorplan_bad.log
+
+# Continuous integration
+# The bench with coverage and mutants, the flow through placement with its
+# stage checks, equivalence of the placed netlist with the RTL, the sign-off's
+# early run on the placed layout, the floorplan check, and every own check on
+# its deliberately bad case.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci ci-bench ci-placed ci-equivalence ci-early signoff
+ci: ci-bench ci-placed ci-equivalence ci-early check-floorplan check-floorplan-bad checks-bad
+
+ci-bench:
+	signoff run signoff/rmap.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/ci-bench
+
+ci-placed: $(RESULTS)/5_3_dplace.odb
+
+ci-equivalence: $(RESULTS)/5_3_dplace.odb
+	$(MAKE) eqcheck EQ_NETLIST=$(RESULTS)/5_3_dplace.v
+
+ci-early: $(RESULTS)/5_3_dplace.odb
+	signoff run signoff/rmap.toml --early $(RESULTS)/5_3_dplace.def --out build/signoff/ci-early
+
+# Sign-off
+# Everything to GDS, then the whole sign-off and the project's own checks. Both
+# always run, and the target fails if either does.
+signoff: $(RESULTS)/final.gds
+	status=0; \
+	signoff run signoff/rmap.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

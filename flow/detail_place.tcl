@@ -74,3 +74,4 @@ puts "scan_en drives [llength [$scan_en getITerms]] pins"
 
 write_db $results/5_3_dplace.odb
 write_def $results/5_3_dplace.def
+write_verilog $results/5_3_dplace.v
