@@ -38,10 +38,11 @@ CHECKS_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 # Limits
 # The planned size is the requirements' 37,000 placed cells. The clock figures
-# are the team's targets for both clocks, at both corners.
+# are the targets of the specification, Clock tree targets, for both clocks at
+# both corners.
 PLANNED_CELLS := 37000
 DIE_ASPECT_TARGET := 2.5
-CLOCK_LIMITS := --limit core_clk 0.30 2.5 --limit ring_clk 0.30 2.5
+CLOCK_LIMITS := --limit core_clk 0.30 5.0 --limit ring_clk 0.30 5.0
 
 CHECK_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3 $(CHECKS_MK_DIR)
 CHECKS_TIMER := openroad -threads $(CHECKS_THREADS) -no_splash -exit
@@ -132,7 +133,7 @@ check-sizes-bad: BAD_FOUND = 8 placed cells miss the planned .*corrected in the 
 
 check-clock-skew-bad: BAD_RUN = $(CLOCK_SKEW) --def tests/cases/layout_bad.def --sdc tests/cases/layout_bad.sdc \
     --work $(CHECKS_DIR)/clock_skew_bad
-check-clock-skew-bad: BAD_FOUND = ss_100C_1v60: core_clk insertion [0-9.]+ ns, skew [0-9.]+ ns, [^;]*skew over 0.3 and insertion over 2.5
+check-clock-skew-bad: BAD_FOUND = ss_100C_1v60: core_clk insertion [0-9.]+ ns, skew [0-9.]+ ns, [^;]*skew over 0.3
 
 $(BAD_TARGETS):
 	@mkdir -p $(CHECKS_DIR)

@@ -51,7 +51,7 @@ A crossing whose first beat is sampled at edge ``n`` gets its first request
 beat (``req_valid`` = 1, ``req_first`` = 1) launched at edge ``n + 7`` and its
 second (``req_valid`` = 1, ``req_first`` = 0) at edge ``n + 8``, both with
 ``req_bx`` equal to the crossing's ``obj_bx``. ``req_valid`` is 0 in every other
-cycle, and ``req_data`` and ``req_bx`` are then 0 too. A crossing can follow in
+cycle, and ``req_first``, ``req_data`` and ``req_bx`` are then 0 too. A crossing can follow in
 the very next cycle after a second beat, so a request beat is launched at every
 edge under a full load. There is no back-pressure.
 
@@ -79,6 +79,7 @@ byte  name      contents
 
 The frame is this chip's when byte 0 equals ``{2'b00, ring_id}``. Every byte
 appears on ``ring_out`` exactly 16 ring cycles after it arrived on ``ring_in``.
+While ``ring_out_valid`` is 0, ``ring_out_data`` carries no meaning.
 For this chip's frame the bridge changes only these bytes on the way:
 
 * DATA0 to DATA3 carry the read data of a read that is done, and are passed

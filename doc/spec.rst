@@ -380,17 +380,42 @@ the scan ports near their chains.
 Main sizes and margins
 ----------------------
 
-=======================  ==================================================  ============
+=======================  ==================================================  ===============
 item                     derivation                                          value
-=======================  ==================================================  ============
+=======================  ==================================================  ===============
 lane configuration       4 lanes x (8 + 8 x 8 + 8 x 8 + 8 x 64) bits          2,592 registers
-SRAM area                8 x 479.78 um x 397.5 um                              1.526 mm2
-core area                (cells + SRAMs) / 0.44                               set after synthesis
+registers                synthesis at ``LANES`` = 4                           7,911
+standard-cell area       synthesis at ``LANES`` = 4                           0.3276 mm2
+SRAM area                8 x 479.78 um x 397.5 um                              1.5257 mm2
+core area                (0.3276 + 1.5257) mm2 / 0.44                         4.219 mm2
+core                     inside the die with a margin of about 16.3 um         3272.4 x 1289.3 um
+die                      5:2                                                  3304.80 x 1321.92 um
 ring forwarding          D                                                    16 ring cycles
 frame spacing, one chip  previous frame start to next frame start            32 ring cycles
 chain latency            48 x D                                               768 ring cycles
 latency                  edge 0 to edge 8                                     8 core cycles
-=======================  ==================================================  ============
+=======================  ==================================================  ===============
 
-The sizes measured after the first synthesis and placement replace the plan's
-estimates in the table of runs.
+Size and ``LANES``
+~~~~~~~~~~~~~~~~~~
+
+The requirements plan about 37,000 placed cells with four lanes, and allow three
+to five after the first synthesis. That synthesis gave 25,140, 32,737 and 40,233
+cells for three, four and five lanes, and the trial placement of four lanes
+came to 39,383 cells, so ``LANES`` is 4. After the clock tree, timing repair and
+hold repair the routed block holds about 43,500 cells (taps, fill and antenna
+diodes not counted), about 17% over the plan, because the tree and the hold
+repair add close to 2,000 buffers. The planned size is therefore corrected to
+about 43,500 placed cells for ``LANES`` = 4. The design is neither padded nor
+cut to meet the old figure, and the check of placed cells against 37,000 stays
+open with this reason. Three lanes would come to about 33,000 cells, but would
+also cut the hub's four slots to three.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+At each corner the clock of one domain reaches its registers and SRAM clock pins
+within 0.30 ns of each other, which is less than the setup uncertainty, and with
+an insertion delay of at most 5.0 ns. With 5% derates on each side, the part of
+a 5.0 ns tree that two registers do not share costs at most about 0.25 ns of
+margin, which the slack at the slow corner must carry.

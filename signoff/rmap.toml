@@ -96,7 +96,7 @@ modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizers, and the tester holds both resets still while it shifts"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after placement"
+reason = "the scan chains are stitched after placement; functional mode holds both scan controls at 0, and scan_mode only opens clock gates and bypasses reset synchronizers for the tester"
