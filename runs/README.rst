@@ -29,3 +29,13 @@ run has a short record beside this file.
      - not routed
      - 39,383
      - 395,327
+   * - `r02 <r02_first_signoff.rst>`_
+     - a8e0270
+     - GDS, whole sign-off
+     - +0.522
+     - 0
+     - -0.302 (shift)
+     - 180
+     - 0
+     - 44,528
+     - 464,080

@@ -46,6 +46,12 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 16.0]
 
+# resets in shift, where the synchronizer bypass makes them data
+[[timing.port]]
+name = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
 # functional ports in shift
 [[timing.port]]
 name = "obj_*"
@@ -100,3 +106,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement; functional mode holds both scan controls at 0, and scan_mode only opens clock gates and bypasses reset synchronizers for the tester"
+
+# power from the sustained workload, over its traffic window only; the supplies
+# are fed at the block pins, which are the met5 straps' ends on the west and
+# east edges
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
