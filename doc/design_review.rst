@@ -43,7 +43,7 @@ the runs recorded in the table of runs.
        during a core reset are refused, and after either reset each side acts
        only on a later change of the other's level.
      - ``test=core_reset`` (reset in every phase of a write, nothing written
-       after release)
+       after release, and short resets placed against a frame's send point)
    * - R4
      - A ring reset during an access clears the held address inside the core's
        capture window, or cuts a broadcast write half way along the stations.
@@ -51,7 +51,8 @@ the runs recorded in the table of runs.
      - Held fields and held read data have no reset, a reset drops only a
        level, and a write taken by the core completes on every lane.
      - ``test=ring_reset`` (reset in every phase of a broadcast write, all
-       lanes agree)
+       lanes agree, and a reset pulse between two core edges with nothing
+       done twice)
    * - R5
      - A status read clears the sticky bits, then a ring reset ends the access
        before the data reaches the frame, and the error is never reported.
@@ -169,4 +170,5 @@ the runs recorded in the table of runs.
        stage catches short pulses and uses it only as synchronous control,
        and the request level passes more stages than that indicator, so the
        reset is always seen first.
-     - the reset structure check, ``test=ring_reset``
+     - the reset structure check, ``test=ring_reset`` (a ring reset pulse
+       between two core edges)

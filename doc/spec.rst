@@ -285,9 +285,11 @@ A domain is in reset from the third rising edge of its clock after its reset
 input falls. It leaves reset so that the fourth rising edge after the reset
 input rises is the first at which it works normally. For the core that edge
 may register the first beat of a crossing, and for the ring bridge it may
-sample the idle cycle that the bridge waits for. The reset input must be held
-low for at least 4 cycles of a running clock, and both resets must be asserted
-at power-up, the core reset for at least 16 core cycles.
+sample the idle cycle that the bridge waits for. A reset pulse of any length,
+even one that falls between two clock edges, is caught and acts as a reset of
+its domain, and the other domain stays consistent with it. At power-up both
+resets must be asserted with their clocks running, the core reset for at least
+16 core cycles and the ring reset for at least 4 ring cycles.
 
 The control station takes no access for 16 core cycles after the core leaves
 reset, and no access for 20 core cycles after it has seen a ring reset end.

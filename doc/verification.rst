@@ -54,11 +54,17 @@ Known weaknesses
 
 These are listed because the bench does not yet show them:
 
-* Four mutants survive (r02): one stage of the request synchronizer lost, the
+* Four mutants survived r02: one stage of the request synchronizer lost, the
   core's ring-reset synchronizer bypassed, a station clock gate's test pin
-  stuck at 1, and one bit of the bridge's core-reset hold counter. The first,
-  second and fourth change only when a reset is seen relative to a handshake
-  level; the third changes only power.
+  stuck at 1, and one bit of the bridge's core-reset hold counter. Short
+  resets placed against a frame's send point (``test=core_reset``) and a ring
+  reset pulse between two core edges (``test=ring_reset``) now catch the
+  second and the fourth. The lost synchronizer stage only makes the core take
+  an access one cycle sooner, which no sentence of the interface fixes and a
+  200-placement sweep of resets against writes did not turn into a difference
+  at the ports, so it stays a survivor. The gate's test pin changes only
+  power. One more mutant, proved harmless in one run, was undecided within
+  the time limit in another and then counts as a survivor.
 * The refusal for a pipeline that has not drained, and the refusal of an
   access whose predecessor has no answer yet, cannot be reached from the
   ports, because the 32-cycle frame spacing keeps frames further apart than

@@ -528,11 +528,11 @@ module rmap_tb;
   logic [31:0] rx_data [MAX_FRAMES];
   logic [3:0] rx_data_seen [MAX_FRAMES];
 
-  int ring_low_count = 0;
-  int ring_high_count = 0;
   bit ring_reset_active = 1'b0;
   bit ring_seek_idle = 1'b0;
   longint ring_last_reset_edge = -1000;
+  longint ring_fall_edge = 1;
+  longint ring_rise_edge = -1000;
   bit ring_check_on = 1'b0;
   bit ring_previous_valid = 1'b0;
 
@@ -581,21 +581,14 @@ module rmap_tb;
     bit expected;
     int frame;
 
-    // the bridge's reset as the specification times it
-    if (!ring_rst_n) begin
-      ring_low_count++;
-      ring_high_count = 0;
-      if (ring_low_count >= 3) begin
-        ring_reset_active = 1'b1;
-        ring_check_on = 1'b1;
-      end
-    end else begin
-      ring_high_count++;
-      ring_low_count = 0;
-      if (ring_reset_active && ring_high_count >= 4) begin
-        ring_reset_active = 1'b0;
-        ring_seek_idle = 1'b1;
-      end
+    // the bridge's reset as the specification times it, in reset from the
+    // third edge after the fall and working again from the fourth after the rise
+    if (edge_number >= ring_fall_edge + 2 && (!ring_rst_n || edge_number < ring_rise_edge + 3)) begin
+      ring_reset_active = 1'b1;
+      ring_check_on = 1'b1;
+    end else if (ring_reset_active) begin
+      ring_reset_active = 1'b0;
+      ring_seek_idle = 1'b1;
     end
     if (ring_reset_active)
       ring_last_reset_edge = edge_number;
@@ -644,6 +637,14 @@ module rmap_tb;
     #1;
     ring_sample();
   end
+
+  // First ring edge after the last fall and rise of ring_rst_n. The reset is
+  // low from time zero, and a pulse between two edges counts as well.
+  always @(negedge ring_rst_n)
+    ring_fall_edge = ring_edge + 1;
+
+  always @(posedge ring_rst_n)
+    ring_rise_edge = ring_edge + 1;
 
   // ---------------------------------------------------------------------------
   // Ring accesses
@@ -1160,8 +1161,8 @@ module rmap_tb;
     check_read(STATUS, 0, 0, "at the end");
   endtask
 
-  // Core resets in mid-traffic, in each phase of a ring write and in the cycle
-  // of a table write.
+  // Core resets in mid-traffic, in each phase of a ring write, just before a
+  // frame's send point and in the cycle of a table write.
   task automatic run_core_reset();
     logic [31:0] value;
     logic [31:0] lane_value [LANES];
@@ -1180,6 +1181,9 @@ module rmap_tb;
     bit ended_before;
     bit came_after;
     bit refused_sure;
+    longint send_edge;
+    longint reset_edge;
+    string access_name;
 
     setup_traffic();
 
@@ -1278,6 +1282,37 @@ module rmap_tb;
       write_register(CONTROL, cleared);
     end
 
+    // A core reset of five to seven core cycles, so that only the bridge's own
+    // hold keeps the reset in view. A frame whose access is sent 4 to 6 ring
+    // edges after the first edge that follows the fall must be refused, since
+    // the bridge sees the reset within 4 ring cycles and holds it for 7.
+    for (int trial = 0; trial < 6; trial++) begin
+      ring_quiet();
+      start = free_slot();
+      if (trial % 2 == 1) begin
+        frame = ring_post(8'(random_below(8)), CONTROL, random32(), 8, 1'b0, start);
+        send_edge = start + 3;
+        access_name = "read";
+      end else begin
+        frame = ring_post(write_command(), CONTROL, 32'h0000_0500, 8, 1'b0, start);
+        send_edge = start + 8;
+        access_name = "write";
+      end
+      reset_edge = send_edge - 4 - trial / 2;
+      ring_until(reset_edge - 1);
+      core_reset_pulse(4 + int'(random_below(3)));
+      ring_wait(frame);
+      if (core_fall_ring_edge != reset_edge)
+        fail($sformatf("core reset fell before ring edge %0d, not %0d", core_fall_ring_edge, reset_edge));
+      if (placed(frame, start) && rx_outcome[frame] != REFUSED)
+        fail($sformatf("%s sent %0d ring edges after a short core reset fell is %s, want refused", access_name,
+                       send_edge - reset_edge, outcome_name(rx_outcome[frame])));
+      repeat (SPACING)
+        @(posedge ring_clk);
+      check_read(CONTROL, 0, ALL_LANES << 8, "after a frame refused in a short core reset");
+      check_read(STATUS, 0, 0, "after a frame refused in a short core reset");
+    end
+
     // a table write with a core reset in each core cycle around the write
     write_register(TABLE_ADDR, 32'h0000_0077 | (ALL_LANES << 16));
     old_word = 32'h0bad_0000;
@@ -1322,7 +1357,8 @@ module rmap_tb;
     end
   endtask
 
-  // Ring resets in mid-traffic, mid-frame and in each phase of a broadcast write.
+  // Ring resets in mid-traffic, mid-frame, in each phase of a broadcast write
+  // and between two core edges.
   task automatic run_ring_reset();
     int frame;
     int decoy;
@@ -1332,6 +1368,8 @@ module rmap_tb;
     logic [31:0] new_value;
     logic [31:0] control_value;
     logic [31:0] eta_base_value;
+    logic [31:0] word;
+    logic [31:0] marker;
 
     setup_traffic();
     read_value(CONTROL, 0, control_value);
@@ -1450,6 +1488,44 @@ module rmap_tb;
     repeat (200)
       @(posedge ring_clk);
     traffic_stop();
+
+    // A ring reset between two core edges, after five accesses and one
+    // refusal, so that the bridge drops its request and refused levels. The
+    // core must catch the reset, must not repeat the last table write, which
+    // would step TABLE_ADDR.WORD again, and must set no status bit.
+    write_register(CONTROL, ALL_LANES << 8);
+    for (int trial = 0; trial < 2; trial++) begin
+      word = 32'(8'h40 + 8'h20 * trial + 8'(random_below(16))) | (ALL_LANES << 16);
+      marker = random32();
+      write_register(TABLE_ADDR, word + 2);
+      write_register(TABLE_DATA, marker);
+      ring_quiet();
+      ring_reset_pulse(4);
+      ring_ready();
+      provoke_refusal();
+      clear_status();
+      write_register(TABLE_ADDR, word);
+      write_register(TABLE_DATA, random32());
+      write_register(TABLE_DATA, random32());
+      ring_quiet();
+
+      // Far below the minimum width of a reset, because the synchronizers
+      // must catch a pulse of any length.
+      @(negedge ring_clk);
+      @(negedge core_clk);
+      #(random_real(0.5, 1.5));
+      ring_rst_n = 1'b0;
+      #(random_real(1.0, core_period / 2.0 - 2.0));
+      ring_rst_n = 1'b1;
+      ring_ready();
+
+      repeat (SPACING)
+        @(posedge ring_clk);
+      check_read(TABLE_ADDR, 0, word + 2, "after a short ring reset");
+      check_read(STATUS, 0, 0, "after a short ring reset");
+      write_register(TABLE_ADDR, word + 2);
+      check_read(TABLE_DATA, int'(random_below(LANES)), marker, "after a short ring reset");
+    end
   endtask
 
   // RUN changes with crossings in flight, refused accesses while running.
