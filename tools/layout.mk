@@ -1,8 +1,8 @@
 # Layout tool: laypnr, which takes OpenROAD's command line and Tcl.
-# Each stage script of flow/ runs in a session of its own on four threads, under
-# the tool's run record. A stage fails where the tool would drop or guess a
-# constraint or setting (an SDC object that matches nothing, say), and on the
-# checks named for it below.
+# Each stage script of flow/ runs in a session of its own on LAYOUT_THREADS
+# threads, under the tool's run record. A stage fails where the tool would drop
+# or guess a constraint or setting (an SDC object that matches nothing, say),
+# and on the checks named for it below.
 
 LAYOUT_THREADS := 8
 
@@ -30,6 +30,7 @@ LAYOUT_CHECKS_7_cts := placement power_grid timed clocked
 LAYOUT_CHECKS_8_groute := placement power_grid timed
 LAYOUT_CHECKS_9_droute := routed route_violations antennas
 LAYOUT_CHECKS_10_final := placement power_grid routed route_violations antennas
+LAYOUT_CHECKS_11_eco := placement power_grid timed routed route_violations antennas
 
 # $(call layout_stage,STAGE,SCRIPT) runs flow/SCRIPT.tcl and records the run in
 # $(RESULTS)/STAGE.run.json.
