@@ -49,6 +49,8 @@ CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_MAX_SKEW HOLD_MA
 FINAL_ROUTE_SETTINGS := $(ROUTE_SETTINGS) ANTENNA_DIODE ANTENNA_MARGIN HOLD_MARGIN SLEW_MARGIN TIE_CELL
 DETAIL_ROUTE_SETTINGS := SIGNAL_LAYERS DONT_USE_CELLS
 FINISH_SETTINGS := FILL_CELLS POWER_NET GROUND_NET DONT_USE_CELLS
+ECO_SETTINGS := ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS FILL_CELLS SIGNAL_LAYERS CLOCK_LAYERS TIE_CELL \
+    DONT_USE_CELLS
 
 stamp = python3 flow/stamp.py $@ $(filter-out FORCE,$^) $(2) tools/layout_stage.tcl -- \
     $(foreach name,$(1) LAYOUT_ALLOW,'$(name)=$($(name))') 'checks=$(LAYOUT_CHECKS_$(basename $(@F)))'
@@ -141,12 +143,18 @@ $(RESULTS)/9_droute.stamp: FORCE $(RESULTS)/8_groute.odb
 $(RESULTS)/9_droute.odb: $(RESULTS)/9_droute.stamp
 	$(call run_stage,9_droute,route_detail)
 
-# 10 fill, and the final database and DEF
+# 10 fill
 $(RESULTS)/10_final.stamp: FORCE $(RESULTS)/9_droute.odb
 	@$(call stamp,$(FINISH_SETTINGS),flow/finish.tcl)
-$(RESULTS)/final.odb: $(RESULTS)/10_final.stamp
+$(RESULTS)/10_final.odb: $(RESULTS)/10_final.stamp
 	$(call run_stage,10_final,finish)
-$(RESULTS)/final.def: $(RESULTS)/final.odb ;
+
+# 11 repair on extracted wires, and the final database, DEF and netlist
+$(RESULTS)/11_eco.stamp: FORCE $(RESULTS)/10_final.odb $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIB_RUN)
+	@$(call stamp,$(ECO_SETTINGS),flow/eco.tcl flow/corners.tcl $(RC_RULES_MAX) $(RC_RULES_MIN))
+$(RESULTS)/final.odb: $(RESULTS)/11_eco.stamp
+	$(call run_stage,11_eco,eco)
+$(RESULTS)/final.def $(RESULTS)/final.v: $(RESULTS)/final.odb ;
 
 # GDS of the routed block, merged from the cells' and the SRAM's own layouts
 # The DEF is read from its own folder, where the layer map finds the LEFs that

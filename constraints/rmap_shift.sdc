@@ -58,6 +58,14 @@ set_input_delay {*}$core_outside -min 0.4 $hub_inputs
 set_output_delay {*}$core_outside -max 5.6 $hub_outputs
 set_output_delay {*}$core_outside -min 0.2 $hub_outputs
 
+# core_clk: reset
+# With the reset synchronizers bypassed, core_rst_n is data to the core's
+# registers. The tester drives it as it drives scan_in, so it gets the same
+# budget and keeps its hold and removal checks.
+set core_reset [get_ports core_rst_n]
+set_input_delay {*}$core_outside -max 16.0 $core_reset
+set_input_delay {*}$core_outside -min 0.0 $core_reset
+
 # ring_clk: scan chain and register ring
 set ring_outside [at_mean_arrival ring_clk]
 set_input_delay {*}$ring_outside -max 16.0 $ring_scan_in
@@ -71,28 +79,25 @@ set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
 set_output_delay {*}$ring_outside -max 22.0 $ring_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
+# ring_clk: reset
+set ring_reset [get_ports ring_rst_n]
+set_input_delay {*}$ring_outside -max 16.0 $ring_reset
+set_input_delay {*}$ring_outside -min 0.0 $ring_reset
+
 # Crossings between core_clk and ring_clk
-# No chain mixes the domains, and the tester may run the two clocks at any phase,
-# so the functional crossings keep their bound of one core_clk period of this mode
-# and have no hold check.
+# No chain mixes the domains, and the tester may run the two clocks at any
+# phase. The held request and read data, the handshake levels, and each reset
+# where the bypass takes it into the other domain's registers keep the bound of
+# one period of this mode and have no hold check.
 set crossing_bound 40.0
-# Ring to core: held request and its level into the core synchronizers.
+# Ring to core: held request, request level and ring_rst_n into the core domain.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Core to ring: held read data and acknowledge level into the ring synchronizer.
+# Core to ring: held read data, acknowledge level and core_rst_n into the ring domain.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Clocks of unknown phase: no hold relation exists between them.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Clocks of unknown phase: no hold relation exists between them.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-
-# Resets
-# With the synchronizers bypassed the raw resets reach every register of their
-# domain. The tester holds them still while it shifts, so they are bounded by one
-# cycle and have no hold check.
-# Raw reset through the synchronizer bypass.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
-# Asynchronous assertion: no hold relation to either clock.
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Slew limit
 # As in functional mode: 0.75 ns for the whole design, and so for the SRAM

@@ -65,7 +65,7 @@ estimate_parasitics -placement
 repair_failing_setup
 detailed_placement
 
-# Hold at both corners
+# Hold at both corners of both modes
 set_extraction_rules_file $::env(RC_RULES_MIN)
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

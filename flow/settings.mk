@@ -83,3 +83,10 @@ ANTENNA_MARGIN ?= 30
 
 # Fill
 FILL_CELLS ?= sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
+# Repair on extracted wires
+# The routed wires are extracted with the rules that sign-off uses, so the
+# margins are small.
+ECO_SLEW_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 0.03
+ECO_ROUNDS ?= 3
