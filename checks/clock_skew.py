@@ -77,7 +77,8 @@ def main():
             if not Path(path).is_file():
                 raise CheckError(f"no file {path}")
         environment = dict(os.environ, LEFS=" ".join(options.lef), LIBERTY=liberty, DEF=options.def_file,
-                           SDC=options.sdc, CORNER=corner, RC_RULES=rules, RC_ESTIMATE=options.estimate)
+                           SDC=options.sdc, CORNER=corner, RC_RULES=rules, RC_ESTIMATE=options.estimate,
+                           WORK=str(work))
         log_path = work / f"clock_skew_{corner}.log"
         command = shlex.split(options.timer) + [str(SCRIPT)]
         code = execute(command, log_path, options.timeout, f"the timer at the {corner} corner", environment)

@@ -30,6 +30,10 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
     define_process_corner -ext_model_index 0 $::env(CORNER)
     extract_parasitics -ext_model_file $::env(RC_RULES)
+    # The timer sees extracted wires only once they are read back as SPEF.
+    set spef [file join $::env(WORK) clock_skew_$::env(CORNER).spef]
+    write_spef $spef
+    read_spef $spef
     puts "PARASITICS extracted"
 } else {
     source $::env(RC_ESTIMATE)

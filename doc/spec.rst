@@ -421,3 +421,13 @@ within 0.30 ns of each other, which is less than the setup uncertainty, and with
 an insertion delay of at most 5.0 ns. With 5% derates on each side, the part of
 a 5.0 ns tree that two registers do not share costs at most about 0.25 ns of
 margin, which the slack at the slow corner must carry.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d788134, the last change to ``rtl/``. The first
+whole sign-off (r02) and the fix stage that followed called for no RTL change,
+and the bench reaches 99.8% of lines and 97.3% of branches, with coverage
+checked in CI. From the freeze on, an RTL change needs a reason from a report,
+a review finding or a failing test, named in its commit, and the two ECO
+revisions are made on the routed database of the frozen design.
