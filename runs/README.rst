@@ -39,3 +39,13 @@ run has a short record beside this file.
      - 0
      - 44,528
      - 464,080
+   * - `r03 <r03_signoff_pass.rst>`_
+     - 516570f
+     - GDS, SIGNOFF PASS
+     - +0.305
+     - 0
+     - +0.127
+     - not recorded
+     - 0
+     - 44,720
+     - 464,943
