@@ -8,6 +8,23 @@ minutes. The shift-mode SDC that it read was a working copy on its way to a
 later commit, which is why the sdc check found the resets' shift budget that
 the configuration did not yet list.
 
+Placement first. In r01 seven eta address registers missed setup by up to
+0.699 ns. A synthesis aim of 0.70 or 0.60 gave the same ripple subtraction,
+and an unbounded setup repair after placement fixed them but resized 14,304
+cells and added 5,489 buffers, mostly on paths that already met. The repair
+is now held to the fan-in of the failing endpoints (every other instance is
+untouchable for that one call):
+
+===========================================  =========  =======  ===========================
+placement, ss_100C_1v60                      WNS (ns)   TNS      cells changed
+===========================================  =========  =======  ===========================
+r01, no repair                               -0.699     -2.059
+unbounded setup repair                       +2.920     0        14,304 resized, +5,489 buffers
+repair held to the failing fan-in, r02       +0.547     0        37 resized, 65 buffers
+===========================================  =========  =======  ===========================
+
+Hold after placement is +0.296 ns, with 39,772 placed cells.
+
 Sign-off verdict: SIGNOFF FAIL, with 26 checks passed and these failed::
 
     FAIL  electrical   slew/func/ss_100C_1v60: 17 pins over; worst _26423_/B2 0.9916 ns (at most 0.75)
