@@ -242,3 +242,14 @@ signoff: $(RESULTS)/final.gds
 	signoff run signoff/rmap.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# SRAM read path margin
+# The SRAMs have a typical view only, so this margin is an estimate and is
+# reported apart from the signed-off slack. It reads the slow corner's
+# parasitics that the last sign-off run extracted.
+SRAM_PATH_SPEF ?= build/signoff/rmap/parasitics/ss_100C_1v60.spef
+.PHONY: sram-path
+sram-path: $(RESULTS)/final.def
+	SPEF=$(SRAM_PATH_SPEF) openroad -threads 4 -no_splash -exit flow/sram_path.tcl > $(RESULTS)/sram_path.rpt 2>&1 \
+	    || { tail -20 $(RESULTS)/sram_path.rpt; exit 1; }
+	grep -E 'slack|data arrival|data required' $(RESULTS)/sram_path.rpt | head -8

@@ -72,3 +72,24 @@ block is not signed off:
   register, and routed long clock nets add about 0.25 ns of spread that the
   tree builder does not foresee. A first attempt with a buffer distance of
   300 um brought the registers to 0.247 ns but raised insertion to 6.73 ns.
+
+SRAM read path, an estimate
+---------------------------
+
+``make sram-path`` times the reads from each SRAM to its data registers at
+ss_100C_1v60 on the layout of r03, with the sign-off's extracted wires and the
+SRAM's typical 25 C view (10% derate). The worst is::
+
+    Startpoint: g_lane[2].u_lane.u_eta_table.u_macro (falling edge, core_clk)
+    Endpoint:   g_lane[2].u_lane.eta_data1[3]
+      11.003  SRAM clk1, after the SRAM clock gate and its leaf buffer
+       0.436  clk1 to dout1[3], typical view
+      11.439  data arrival time
+      16.004  data required time
+       4.565  slack (MET)
+
+So the estimate leaves 4.57 ns, or 5.0 ns less the SRAM's own clock-to-data
+delay. The design review's finding R9 quotes 5.9 to 7.8 ns after the falling
+edge for a sibling macro at 100 C. If this SRAM were that slow, the path
+would miss by 0.9 to 2.8 ns, so the margin rests on the typical view and is
+not signed off.
