@@ -49,3 +49,13 @@ run has a short record beside this file.
      - 0
      - 44,720
      - 464,943
+   * - `r04 <r04_clock_tree_attempts.rst>`_
+     - 269a71e
+     - routed in a scratch folder, not kept
+     - +0.288 (best kept tree: r03)
+     - 0
+     - +0.147
+     - not recorded
+     - 0
+     - about 44,700
+     - not recorded
