@@ -1,6 +1,6 @@
 # Equivalence of a netlist with the RTL, by eqcheck.
-#   make eqcheck                                  build/rmap/synth.v against the RTL
-#   make eqcheck EQ_NETLIST=build/rmap/placed.v   a later netlist of the same synthesis
+#   make equivalence                              build/rmap/synth.v against the RTL
+#   make equivalence EQ_NETLIST=build/rmap/placed.v  a later netlist of the same synthesis
 
 ifndef SYNTHESIS_MK
 include $(dir $(lastword $(MAKEFILE_LIST)))synthesis.mk
@@ -13,10 +13,10 @@ EQ_DIR := build/syn/eq/$(EQ_NAME)
 EQ_STAGES ?= build/syn/lanes$(LANES)/stages
 EQ_WALL_S ?= 3600
 
-.PHONY: eqcheck
+.PHONY: equivalence
 # eqcheck refuses paths through links (build/ is one) and inputs in its working
 # folder, so the job runs in the real folder with its inputs in in/.
-eqcheck: $(EQ_NETLIST) $(SRAM_LIB_RUN)
+equivalence: $(EQ_NETLIST) $(SRAM_LIB_RUN)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top rmap -G LANES=$(LANES) --lib $(SLOW_LIB) --lib $(SRAM_LIB_RUN) \

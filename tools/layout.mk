@@ -6,6 +6,10 @@
 
 LAYOUT_THREADS := 8
 
+# Steps that use the tool's own commands, for the stage scripts to source
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
 # Messages that may pass
 # STA-9790: the SRAM Liberty's default_connection_class, which timing ignores.
 # STA-9719: the fast library repeats the slow one's cells, as it must. Each
@@ -29,6 +33,7 @@ LAYOUT_CHECKS_6_groute := placement power_grid timed
 LAYOUT_CHECKS_7_cts := placement power_grid timed clocked
 LAYOUT_CHECKS_8_groute := placement power_grid timed
 LAYOUT_CHECKS_9_droute := routed route_violations antennas
+LAYOUT_CHECKS_9_balance := placement power_grid routed route_violations antennas
 LAYOUT_CHECKS_10_final := placement power_grid routed route_violations antennas
 LAYOUT_CHECKS_11_eco := placement power_grid timed routed route_violations antennas
 
