@@ -48,6 +48,8 @@ CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_LEAF_BUFFER CTS_MAX_SKEW HOLD_MA
     TIE_CELL SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS
 FINAL_ROUTE_SETTINGS := $(ROUTE_SETTINGS) ANTENNA_DIODE ANTENNA_MARGIN HOLD_MARGIN SLEW_MARGIN TIE_CELL
 DETAIL_ROUTE_SETTINGS := SIGNAL_LAYERS DONT_USE_CELLS
+BALANCE_SETTINGS := CLOCK_BALANCE_SKEW CLOCK_BALANCE_ROUNDS CLOCK_BALANCE_WINDOW CLOCK_BALANCE_SIZE_ROUNDS \
+    CLOCK_BALANCE_LARGER_GAIN SIGNAL_LAYERS CLOCK_LAYERS TIE_CELL DONT_USE_CELLS
 FINISH_SETTINGS := FILL_CELLS POWER_NET GROUND_NET DONT_USE_CELLS
 ECO_SETTINGS := ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_ROUNDS FILL_CELLS SIGNAL_LAYERS CLOCK_LAYERS TIE_CELL \
     DONT_USE_CELLS
@@ -143,15 +145,22 @@ $(RESULTS)/9_droute.stamp: FORCE $(RESULTS)/8_groute.odb
 $(RESULTS)/9_droute.odb: $(RESULTS)/9_droute.stamp
 	$(call run_stage,9_droute,route_detail)
 
+# 9.2 clock balance on the routed wires
+$(RESULTS)/9_balance.stamp: FORCE $(RESULTS)/9_droute.odb $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIB_RUN)
+	@$(call stamp,$(BALANCE_SETTINGS),flow/clock_balance.tcl flow/routed_edits.tcl flow/corners.tcl $(LAYOUT_HOOKS) \
+	    $(RC_RULES_MAX) $(RC_RULES_MIN))
+$(RESULTS)/9_balance.odb: $(RESULTS)/9_balance.stamp
+	$(call run_stage,9_balance,clock_balance)
+
 # 10 fill
-$(RESULTS)/10_final.stamp: FORCE $(RESULTS)/9_droute.odb
+$(RESULTS)/10_final.stamp: FORCE $(RESULTS)/9_balance.odb
 	@$(call stamp,$(FINISH_SETTINGS),flow/finish.tcl)
 $(RESULTS)/10_final.odb: $(RESULTS)/10_final.stamp
 	$(call run_stage,10_final,finish)
 
 # 11 repair on extracted wires, and the final database, DEF and netlist
 $(RESULTS)/11_eco.stamp: FORCE $(RESULTS)/10_final.odb $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIB_RUN)
-	@$(call stamp,$(ECO_SETTINGS),flow/eco.tcl flow/corners.tcl $(RC_RULES_MAX) $(RC_RULES_MIN))
+	@$(call stamp,$(ECO_SETTINGS),flow/eco.tcl flow/routed_edits.tcl flow/corners.tcl $(RC_RULES_MAX) $(RC_RULES_MIN))
 $(RESULTS)/final.odb: $(RESULTS)/11_eco.stamp
 	$(call run_stage,11_eco,eco)
 $(RESULTS)/final.def $(RESULTS)/final.v: $(RESULTS)/final.odb ;
@@ -229,7 +238,7 @@ ci-bench:
 ci-placed: $(RESULTS)/5_3_dplace.odb
 
 ci-equivalence: $(RESULTS)/5_3_dplace.odb
-	$(MAKE) eqcheck EQ_NETLIST=$(RESULTS)/5_3_dplace.v
+	$(MAKE) equivalence EQ_NETLIST=$(RESULTS)/5_3_dplace.v
 
 ci-early: $(RESULTS)/5_3_dplace.odb
 	signoff run signoff/rmap.toml --early $(RESULTS)/5_3_dplace.def --out build/signoff/ci-early

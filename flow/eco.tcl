@@ -9,22 +9,7 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 set block [ord::get_db_block]
 remove_fillers
 
-# Extracted wires, as sign-off sees them
-# The maximum rules time the slow scenes and the minimum ones the fast scenes.
-# Each extraction is written out and read back for its own scenes, and the
-# last one stays as the SPEF of the final wires.
-proc extract_corners {} {
-    foreach {rules corner scenes} [list $::env(RC_RULES_MAX) max {slow shift_slow} \
-                                        $::env(RC_RULES_MIN) min {fast shift_fast}] {
-        define_process_corner -ext_model_index 0 $corner
-        extract_parasitics -ext_model_file $rules
-        set spef $::env(RESULTS)/11_eco_$corner.spef
-        write_spef $spef
-        foreach scene $scenes {
-            read_spef -corner $scene $spef
-        }
-    }
-}
+source flow/routed_edits.tcl
 
 # Prints the slacks and limits, and returns the count of misses.
 proc report_extracted {} {
@@ -69,84 +54,21 @@ foreach net [$block getNets] {
 set_dont_touch [dict keys $clock_cells]
 puts "eco: [dict size $clock_cells] clock cells held"
 
-proc net_pins {net} {
-    lsort [lmap pin [$net getITerms] {$pin getName}]
-}
-
 # One round: repair on the extracted wires, place what changed, and route
 # again every net whose pins changed or whose cells moved or changed size.
-# Returns the count of cells that are new or resized.
 proc repair_round {round} {
-    set block [ord::get_db_block]
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    set connections {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-            dict set connections [$net getName] [net_pins $net]
-        }
-    }
-
-    global_route -start_incremental
+    begin_edits
     repair_limits -slew_margin $::env(ECO_SLEW_MARGIN)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     repair_timing -setup
-
-    # Only new and resized cells may move.
-    set locked {}
-    set changed 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        } else {
-            incr changed
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set name [$net getName]
-        set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
-        foreach pin [$net getITerms] {
-            set inst [$pin getInst]
-            if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-                set touched 1
-                break
-            }
-        }
-        if {$touched && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-    puts "eco round $round: $changed cells new or resized, $rerouted nets routed again"
-    global_route -end_incremental
-
-    if {$changed} {
-        detailed_route -output_drc $::env(RESULTS)/11_eco_drc.rpt -bottom_routing_layer met1 \
-            -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] end]
-    }
-    return $changed
+    return [end_edits "eco round $round" $::env(RESULTS)/11_eco_drc.rpt]
 }
 
 # Repair rounds
 # The new routes of the touched nets are extracted again in the next round,
 # which repairs what their detours broke.
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-    extract_corners
+    extract_corners 11_eco
     set misses [report_extracted]
     puts "eco round $round: $misses misses on extracted wires"
     if {!$misses || ![repair_round $round]} {
@@ -164,7 +86,7 @@ write_def $results/final.def
 write_verilog $results/final.v
 
 # Results on the final wires
-extract_corners
+extract_corners 11_eco
 puts "eco: [report_extracted] misses left on extracted wires"
 report_design_area
 

@@ -1,7 +1,7 @@
 # Fill cells of the routed rmap
 
 set results $::env(RESULTS)
-read_db $results/9_droute.odb
+read_db $results/9_balance.odb
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -84,6 +84,19 @@ ANTENNA_MARGIN ?= 30
 # Fill
 FILL_CELLS ?= sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 
+# Clock balance on the routed wires
+# The tree repair aims under CLOCK_BALANCE_SKEW. The sizing rounds then aim to
+# bring every register and SRAM clock pin of core_clk into a window of
+# CLOCK_BALANCE_WINDOW, narrower than the specification's 0.30 ns to leave
+# room for the difference between the layout tool's extraction and the
+# sign-off's.
+CLOCK_BALANCE_SKEW ?= 0.20
+CLOCK_BALANCE_ROUNDS ?= 6
+CLOCK_BALANCE_WINDOW ?= 0.26
+CLOCK_BALANCE_SIZE_ROUNDS ?= 10
+# Expected gain of a larger size, as a share of the cell's stage delay
+CLOCK_BALANCE_LARGER_GAIN ?= 0.35
+
 # Repair on extracted wires
 # The routed wires are extracted with the rules that sign-off uses, so the
 # margins are small.
