@@ -422,12 +422,21 @@ an insertion delay of at most 5.0 ns. With 5% derates on each side, the part of
 a 5.0 ns tree that two registers do not share costs at most about 0.25 ns of
 margin, which the slack at the slow corner must carry.
 
+The tree builder balances the tree on estimated wires. Once the block is
+routed, a balance stage repairs the tree on the extracted wires and then
+sizes the cells above the latest leaves up and the buffers of the earliest
+leaves down. In run r05 this brought core_clk at the slow corner to 0.389 ns
+of skew and 4.81 ns of insertion, from 0.775 and 5.03 ns in r03. The insertion
+target is met and the skew target is not: the lane 3 SRAM clock pins and
+its station gate's leaves stay late, behind tree cells that also clock the
+earliest registers.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit d788134, the last change to ``rtl/``. The first
 whole sign-off (r02) and the fix stage that followed called for no RTL change,
-and the bench reaches 99.8% of lines and 97.3% of branches, with coverage
-checked in CI. From the freeze on, an RTL change needs a reason from a report,
-a review finding or a failing test, named in its commit, and the two ECO
-revisions are made on the routed database of the frozen design.
+and the bench reaches 99.8% of lines and 98.8% of branches (r05), with
+coverage checked in CI. From the freeze on, an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit, and the two
+ECO revisions are made on the routed database of the frozen design.

@@ -59,3 +59,13 @@ run has a short record beside this file.
      - 0
      - about 44,700
      - not recorded
+   * - `r05 <r05_clock_balance.rst>`_
+     - 2ebbf3c
+     - GDS, SIGNOFF PASS
+     - +0.368
+     - 0
+     - +0.119
+     - not recorded
+     - 0
+     - 44,965
+     - 462,836
