@@ -403,15 +403,15 @@ Size and ``LANES``
 
 The requirements plan about 37,000 placed cells with four lanes, and allow three
 to five after the first synthesis. That synthesis gave 25,140, 32,737 and 40,233
-cells for three, four and five lanes, and the trial placement of four lanes
-came to 39,383 cells, so ``LANES`` is 4. After the clock tree, timing repair and
-hold repair the routed block holds about 43,500 cells (taps, fill and antenna
-diodes not counted), about 17% over the plan, because the tree and the hold
-repair add close to 2,000 buffers. The planned size is therefore corrected to
-about 43,500 placed cells for ``LANES`` = 4. The design is neither padded nor
-cut to meet the old figure, and the check of placed cells against 37,000 stays
-open with this reason. Three lanes would come to about 33,000 cells, but would
-also cut the hub's four slots to three.
+cells for three, four and five lanes, and the trial placement of four lanes came
+to 39,383 cells, so ``LANES`` is 4. After the clock tree, timing repair and hold
+repair the routed block of run r05 holds 44,784 cells (taps, fill and antenna
+diodes not counted), 21% over the plan, because the tree and the repairs add
+their buffers to the trial placement's count. The planned size is therefore
+corrected to about 45,000 placed cells for ``LANES`` = 4. The design is neither
+padded nor cut to meet the old figure, and the check of placed cells against
+37,000 stays open with this reason. Three lanes would come to about 33,000
+cells, but would also cut the hub's four slots to three.
 
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~
