@@ -44,10 +44,10 @@ The twelve runs take about 6 s together in Verilator (r02).
 Results
 -------
 
-In r03 every run passed on the RTL and on both netlists from three random
-starts and from all ones. Coverage was 99.8% of lines and 98.8% of branches.
-The mutant check caught 28 of 30 mutants over all modules and 19 of 20 in
-control logic (r02: 27 of 30 and 19 of 20).
+In r03 and again in r05 every run passed on the RTL and on both netlists from
+three random starts and from all ones. Coverage was 99.8% of lines and 98.8%
+of branches. The mutant check caught 28 of 30 mutants over all modules and 19
+of 20 in control logic (r02: 27 of 30 and 19 of 20).
 
 Known weaknesses
 ----------------
@@ -59,7 +59,7 @@ These are listed because the bench does not yet show them:
   stuck at 1, and one bit of the bridge's core-reset hold counter. Short
   resets placed against a frame's send point (``test=core_reset``) and a ring
   reset pulse between two core edges (``test=ring_reset``) now catch the
-  second and the fourth. Three survive r03:
+  second and the fourth. Three survive r03 and r05:
 
   - the lost synchronizer stage only makes the core take an access one cycle
     sooner, which no sentence of the interface fixes, and a 200-placement
