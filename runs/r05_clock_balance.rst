@@ -49,8 +49,20 @@ The flow of commit 2ebbf3c rebuilt the layout, and a whole sign-off run
     SIGNOFF PASS rmap: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 It read ``build/rmap/final.def`` with SHA-256 ``0164cdb9...8568`` and
-``final.gds`` ``7c7b5b81...491f``. Two later rebuilds, after comment and name
-changes in the stage, wrote the same two files byte for byte.
+``final.gds`` ``7c7b5b81...491f``. Two later rebuilds in the same folder,
+after comment and name changes in the stage, wrote the same ``final.def``.
+
+``make signoff`` on a clean clone of commit b0e34a9 (50 minutes) rebuilt
+everything from synthesis, wrote the same ``final.def`` byte for byte, and a
+``final.gds`` that differs from the first only in the GDS date records. Its
+sign-off run, which also compared the figures with ``runs/signoff.csv``,
+ended in::
+
+    SIGNOFF PASS rmap: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks then gave ``checks: 2 of 5 failed`` (placed cells and
+clock skew, as listed below), so ``make signoff`` exited with an error, as it
+must while those two miss.
 
 =======================================  ==================  ==================
 figure                                   r03                 r05
