@@ -76,3 +76,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# outline at RTL freeze: 5:2 at 44% starting utilization, 3304.80 x 1321.92 um
+[[goal]]
+figure = "die_area_um2"
+max = 4368682
