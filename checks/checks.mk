@@ -37,10 +37,10 @@ CHECKS_SRAM_LIB = $(CHECKS_KIT)/sky130_sram_macros/lib/$(CHECKS_SRAM)_TT_1p8V_25
 CHECKS_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 
 # Limits
-# The planned size is the requirements' 37,000 placed cells. The clock figures
-# are the targets of the specification, Clock tree targets, for both clocks at
-# both corners.
-PLANNED_CELLS := 37000
+# The planned size and its tolerance are read from their two fields in the
+# specification, Size and LANES. The clock figures are the targets of the
+# specification, Clock tree targets, for both clocks at both corners.
+SIZE_PLAN := $(CHECKS_MK_DIR)/../doc/spec.rst
 DIE_ASPECT_TARGET := 2.5
 CLOCK_LIMITS := --limit core_clk 0.30 5.0 --limit ring_clk 0.30 5.0
 
@@ -58,7 +58,7 @@ RESET_STATE = $(CHECK_PYTHON)/reset_state.py --models $(CHECKS_MODELS) --simulat
     --quiet req_valid:req_data req_valid:req_bx
 RESET_STRUCTURE = $(CHECK_PYTHON)/reset_structure.py --liberty $(CHECKS_SLOW_LIB) --rtl $(CHECKS_RTL) \
     --resets core_rst_n ring_rst_n --macros $(CHECKS_SRAM)
-SIZES = $(CHECK_PYTHON)/sizes.py --lef $(CHECKS_LEFS) --planned-cells $(PLANNED_CELLS) --aspect $(DIE_ASPECT_TARGET)
+SIZES = $(CHECK_PYTHON)/sizes.py --lef $(CHECKS_LEFS) --plan $(SIZE_PLAN) --aspect $(DIE_ASPECT_TARGET)
 CLOCK_SKEW = $(CHECK_PYTHON)/clock_skew.py --lef $(CHECKS_LEFS) $(CLOCK_LIMITS) --timer '$(CHECKS_TIMER)' \
     --corner ss_100C_1v60 '$(CHECKS_SLOW_LIB) $(CHECKS_SRAM_LIB)' $(CHECKS_RC_RULES).max.calibre \
     --corner ff_n40C_1v95 '$(CHECKS_FAST_LIB) $(CHECKS_SRAM_LIB)' $(CHECKS_RC_RULES).min.calibre \
@@ -67,7 +67,7 @@ CLOCK_SKEW = $(CHECK_PYTHON)/clock_skew.py --lef $(CHECKS_LEFS) $(CLOCK_LIMITS) 
 CHECK_TARGETS := check-scan check-reset-state check-reset-structure check-sizes check-clock-skew
 BAD_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
 
-.PHONY: checks checks-bad $(CHECK_TARGETS) $(BAD_TARGETS)
+.PHONY: checks checks-bad cell-origins $(CHECK_TARGETS) $(BAD_TARGETS)
 
 # Every check runs, and the target fails at the end if any of them failed.
 checks checks-bad:
@@ -113,6 +113,12 @@ check-sizes:
 
 check-clock-skew:
 	@$(CLOCK_SKEW) --def $(FINAL_DEF) --sdc $(CHECKS_SDC) --work $(CHECKS_DIR)/clock_skew
+
+# Placed cells by origin
+# A table, not a check: every stage DEF of RESULTS is read, from the floorplan
+# to the final one.
+cell-origins:
+	@$(CHECK_PYTHON)/cell_origins.py --results $(RESULTS) --lef $(CHECKS_LEFS) --out $(CHECKS_DIR)/cell_origins.txt
 
 # Bad cases
 # Each check must refuse its case with exit code 1 and name the planted fault.

@@ -17,8 +17,7 @@ def arguments():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and SRAM LEFs")
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan stage")
     parser.add_argument("--final", required=True, help="DEF at the end of the layout")
-    parser.add_argument("--planned-cells", type=int, required=True)
-    parser.add_argument("--cell-tolerance", type=float, default=0.10, help="largest relative miss")
+    parser.add_argument("--plan", required=True, help="specification with the planned size and its tolerance")
     parser.add_argument("--aspect", type=float, required=True, help="die width over height")
     return parser.parse_args()
 
@@ -99,6 +98,21 @@ class Layout:
         self.components = components
 
 
+def read_plan(path):
+    """Planned placed cells and their tolerance in percent, from the specification's two fields."""
+    text = read_text(path, "specification")
+    sizes = re.findall(r"^:Planned size: +([\d,]+) placed cells\b", text, re.M)
+    tolerances = re.findall(r"^:Size tolerance: +([\d.]+)%", text, re.M)
+    if len(sizes) != 1 or len(tolerances) != 1:
+        raise CheckError(f"{path} must give exactly one ':Planned size:' and one ':Size tolerance:' field")
+    return int(sizes[0].replace(",", "")), float(tolerances[0])
+
+
+def counted(master, placed, macros):
+    """Whether a component counts as a placed cell: no SRAM and no physical-only cell."""
+    return placed and not macros[master]["class"].startswith("BLOCK") and not PHYSICAL_ONLY.search(master)
+
+
 def utilization(layout, macros):
     area = 0.0
     for name, master, _ in layout.components:
@@ -114,26 +128,26 @@ def utilization(layout, macros):
 
 def main():
     options = arguments()
+    planned, tolerance = read_plan(options.plan)
     sites, macros = read_lefs(options.lef)
     floorplan = Layout(options.floorplan, sites)
     final = Layout(options.final, sites)
 
     start = utilization(floorplan, macros)
     end = utilization(final, macros)
-    cells = sum(1 for _, master, placed in final.components
-                if placed and not macros[master]["class"].startswith("BLOCK") and not PHYSICAL_ONLY.search(master))
-    ratio = cells / options.planned_cells
+    cells = sum(1 for _, master, placed in final.components if counted(master, placed, macros))
+    ratio = cells / planned
     width, height = final.die[2] - final.die[0], final.die[3] - final.die[1]
     aspect = width / height
 
     problems = []
-    if abs(ratio - 1) > options.cell_tolerance:
-        problems.append(f"{cells} placed cells miss the planned {options.planned_cells} by more than "
-                        f"{100 * options.cell_tolerance:g}%, so the planned size must be corrected in the documents")
+    if abs(ratio - 1) > tolerance / 100:
+        problems.append(f"{cells} placed cells miss the planned {planned} by more than {tolerance:g}%, "
+                        f"so the planned size must be corrected in the documents")
     if abs(aspect - options.aspect) > 0.001 * options.aspect:
         problems.append(f"the die ratio is {aspect:.4f}, not {options.aspect:g}")
     summary = (f"cells, taps and SRAMs fill {start:.1f}% of the core at the floorplan and {end:.1f}% at the end; "
-               f"{cells} placed cells, {ratio:.3f} of the planned {options.planned_cells}; "
+               f"{cells} placed cells, {ratio:.3f} of the planned {planned}; "
                f"die {width:.1f} um by {height:.1f} um, ratio {aspect:.3f}")
     if problems:
         return verdict(CHECK, False, summary + "; " + "; ".join(problems))

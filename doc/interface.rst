@@ -157,6 +157,7 @@ address  name              where      fields                                    
 =======  ================  =========  ==================================================  ================
 
 ``STATUS`` is read-only. Writes to it are configuration writes with no effect.
+The rows that the two revisions change are given in section Revisions.
 
 Reads of a lane register (0x10 to 0x2F) return the lane named in COMMAND
 ``[2:0]``, or 0 for a lane number of ``LANES`` or more. Writes of a lane
@@ -214,11 +215,18 @@ A ring access and a core reset
 
 A ring access and a ring reset
    A frame not yet taken by the core is ended with nothing written and no status
-   byte sent. A write that the core has taken completes on every lane. After
-   the bridge leaves reset, the first frame it handles is the first one that
-   starts after an idle input cycle. A status read cut off by the reset clears
-   nothing. A framing error or a refusal by the bridge in the last few ring
-   cycles before a ring reset may be lost from ``STATUS``.
+   byte sent. A write that the core has taken completes on every lane. The core
+   takes an access at the fifth ``core_clk`` rising edge after the ring edge
+   that sends it (an edge at the same instant does not count), or at the sixth
+   when the request synchronizer resolves one edge late. The sending edge is
+   the one after the edge that samples byte 2 of a read or byte 7 of a write.
+   A ring reset that falls before the third of those core edges ends the
+   access, and one that falls after the fourth finds it taken. Between the
+   third and the fourth the order is free. After the bridge leaves reset, the
+   first frame it handles is the first one that starts after an idle input
+   cycle. A status read cut off by the reset clears nothing. A framing error or
+   a refusal by the bridge in the last few ring cycles before a ring reset may
+   be lost from ``STATUS``.
 
 Frames to this chip closer than the minimum spacing
    A frame whose first byte comes fewer than 32 ring cycles after the first byte
@@ -234,3 +242,96 @@ Objects during a core reset
    flight gets a request afterwards. The first crossing processed after the
    reset is the one whose first beat is sampled at the fourth rising edge after
    ``core_rst_n`` rises, or later.
+
+Revisions
+---------
+
+Two revisions of ``rmap`` follow the base as ECOs, each made on the base alone.
+``rmap_displaced`` decodes ``DV_CONTROL`` and ``BEAM_HALF_DV``, and
+``rmap_eta_flag`` adds ``STATUS.ETA_RANGE``. Each revision reads the other's
+fields as 0, as the base does, and the ports and every other register are as in
+the base. Their arithmetic and pipeline are in the specification, section
+Revisions.
+
+Revision registers
+~~~~~~~~~~~~~~~~~~
+
+In the revision named in the last column, each row replaces the base row of
+the same address.
+
+=======  ================  =========  ===============================  =====  ===========  ==================
+address  name              where      fields                           reset  access       revision
+=======  ================  =========  ===============================  =====  ===========  ==================
+0x01     ``STATUS``        control    ``[0]`` FRAMING, ``[1]``         0      read         ``rmap_eta_flag``
+                                      REFUSED, ``[2]`` ETA_RANGE
+0x08     ``DV_CONTROL``    input      ``[0]`` ENABLE, ``[13:8]`` TYPE  0      read, write  ``rmap_displaced``
+0x13     ``BEAM_HALF_DV``  each lane  ``[7:0]``                        0      read, write  ``rmap_displaced``
+=======  ================  =========  ===============================  =====  ===========  ==================
+
+``DV_CONTROL`` and ``BEAM_HALF_DV`` follow the base rules. A write is a
+configuration write, accepted only while ``RUN`` is 0 and the pipeline has
+drained, and a read is accepted at any time. ``BEAM_HALF_DV`` is a lane
+register, so a write reaches every lane whose bit is set in
+``CONTROL.LANE_MASK``, and a read returns the lane named in COMMAND ``[2:0]``,
+or 0 for a lane number of ``LANES`` or more. ``STATUS`` stays read-only.
+
+An object is displaced when ``DV_CONTROL.ENABLE`` is 1 and its type equals
+``DV_CONTROL.TYPE``, and its z window then uses ``BEAM_HALF_DV`` of its lane in
+place of ``BEAM_HALF``. ``ETA_RANGE`` is set by every accepted object whose eta
+is below ``ETA_BASE`` or above ``ETA_BASE`` + 127, and a ``STATUS`` read clears
+it like the other sticky bits.
+
+ETA_RANGE at the ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+An accepted object outside the table, in a beat sampled at ``core_clk`` edge
+``n``, sets ``ETA_RANGE`` at edge ``n + 2``. For a crossing whose first beat is
+sampled at edge ``n``, first-beat objects set the bit at ``n + 2`` and
+second-beat objects at ``n + 3``.
+
+For a ``STATUS`` read to this chip, let ``r`` be the ``ring_clk`` rising edge
+that samples its DATA0 byte on ``ring_in_data``. Let ``c1`` be the first
+``core_clk`` rising edge after ``r`` (an edge at the same instant does not
+count), ``c2`` the next, and so on. For a bit that is 0 until an object sets
+it, the read returns:
+
+=================  ==============================================================
+bit set at         outcome
+=================  ==============================================================
+``c5`` or earlier  1, and the bit is cleared once the status byte has left
+                   marked done
+``c6``             either 1, with the bit cleared, or 0, with the bit kept (the
+                   order is free)
+``c7`` or later    0, and the bit stays set for the next read
+=================  ==============================================================
+
+A returned bit that another object sets after the read was taken stays set. An
+object at ``c7`` or later always counts as after the read, and at ``c6`` the
+order is free. An event is therefore never lost, and with no further event
+exactly one of two successive reads returns it. The free edge ``c6`` allows for
+the request synchronizer resolving one edge late. The table holds for a read
+that the bridge accepts outside the windows after a reset in which the control
+station takes no access (specification, section Timing of a reset in its own
+domain).
+
+When requests meet in the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``DV_CONTROL`` or ``BEAM_HALF_DV`` write and a crossing
+   They never meet. The write is refused unless ``RUN`` is 0 and the pipeline
+   has drained, so every crossing is processed under one value of both
+   registers in every lane.
+
+An ``ETA_RANGE`` event and the clearing of a ``STATUS`` read
+   The set wins, and the bit stays 1 for the next read.
+
+Revision registers and a core reset
+   A core reset clears ``DV_CONTROL``, ``BEAM_HALF_DV`` in every lane and
+   ``ETA_RANGE``. A ``STATUS`` read after the reset returns ``ETA_RANGE`` as
+   0, whatever objects came just before it, and the bit stays 0 until ``RUN``
+   is set again.
+
+Revision registers and a ring reset
+   A ring reset leaves ``DV_CONTROL``, ``BEAM_HALF_DV`` and ``ETA_RANGE`` as
+   they are, and objects keep setting ``ETA_RANGE`` during it. A status read
+   that the reset cuts short clears nothing.

@@ -6,6 +6,22 @@ SRAM's typical view (so every SRAM path figure is an estimate), 5% derates and
 0.37 ns of setup uncertainty. Area is the standard-cell area without taps. Each
 run has a short record beside this file.
 
+Overflow is that of the congestion check after placement, a global route of
+the placed design before the clock tree, because that is the only global route
+of r01. For r02 to r05 it was taken by rebuilding each run's commit in a
+scratch folder up to that check. The rebuild of r02 (a8e0270) gave the
+placement figures of its record (+0.547 ns, 39,772 cells) and its final count
+of 44,528 cells, and the rebuild of r03 (516570f) wrote the recorded final DEF
+byte for byte. r04 (269a71e) and r05 (2ebbf3c) changed only the stages after
+placement, and their rebuilds placed the design exactly as r02 and r03 did, so
+all four share one figure. This table gave 180 tracks for r02 before, which no
+global route of the rebuilt r02 gives. All of the overflow lies on gcell edges
+that still have free tracks. The global route before detailed routing, after
+the clock tree and its repairs, starts at 197 tracks in r02 and 298 in r03 and
+r05, and detailed routing then ended without a violation. That figure was not
+taken for r04, whose two clock trees were built from settings that no commit
+holds.
+
 .. list-table::
    :header-rows: 1
 
@@ -35,7 +51,7 @@ run has a short record beside this file.
      - +0.522
      - 0
      - -0.302 (shift)
-     - 180
+     - 132
      - 0
      - 44,528
      - 464,080
@@ -45,7 +61,7 @@ run has a short record beside this file.
      - +0.305
      - 0
      - +0.127
-     - not recorded
+     - 132
      - 0
      - 44,720
      - 464,943
@@ -55,7 +71,7 @@ run has a short record beside this file.
      - +0.288 (best kept tree: r03)
      - 0
      - +0.147
-     - not recorded
+     - 132
      - 0
      - about 44,700
      - not recorded
@@ -65,7 +81,7 @@ run has a short record beside this file.
      - +0.368
      - 0
      - +0.119
-     - not recorded
+     - 132
      - 0
      - 44,965
      - 462,836
