@@ -8,6 +8,13 @@ severity, what we changed (or why nothing), and the testbench run or flow
 run that covers it. Run names are the testbench's plusargs (``test=...``) and
 the runs recorded in the table of runs.
 
+The rows E1 to E5 are findings on the two ECO revisions, from a review of the
+specification's section Revisions and the interface's revision rows. For them
+the fix column gives the change that the plan needs, since the revisions are
+not built yet. Their figures come from a directed simulation of the base RTL
+(frozen at d788134) and from the routed base of r05 (layout of commit
+2ebbf3c), timed at the slow corner on the layout tool's extraction.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 32 25
@@ -172,3 +179,81 @@ the runs recorded in the table of runs.
        reset is always seen first.
      - the reset structure check, ``test=ring_reset`` (a ring reset pulse
        between two core edges)
+   * - E1
+     - ``rmap_eta_flag``: a ``STATUS`` read returns ``ETA_RANGE`` = 1 and is
+       cut off by a ring reset, or comes in a three-byte frame. The next frame
+       to this chip is a ``CONTROL`` write that leaves marked done, and its
+       confirmation clears the bits that the lost read returned, so the event
+       is never reported. The revision extends the base logic, which keeps the
+       returned copy until the confirmation of any frame. The base RTL loses
+       ``REFUSED`` in both cases, and keeps it when the next frame is itself a
+       status read.
+     - serious
+     - Fixed in the base RTL, since the base fails the same way: the control
+       station empties the returned copy whenever it takes an access, so only
+       the confirmation of the status read's own frame clears. In
+       ``rmap_eta_flag`` the same copy covers ``ETA_RANGE``.
+     - ``test=eta_resets`` (status read cut by a ring reset, a completed
+       ``CONTROL`` write, then a status read that must return the bit),
+       ``test=eta_status`` (the same after a three-byte status frame), and
+       both sequences for ``REFUSED`` in ``test=ring_reset`` and
+       ``test=ring_errors``
+   * - E2
+     - ``rmap_displaced``: the count of about 215 instances holds only for an
+       edit that keeps every base cell, and the plan does not ask for one.
+       Copying the fan-in cones of every register whose function changes
+       replaces 421 cells behind the 288 reach registers and 1,476 behind the
+       lane stations' bus bits 7 to 0, which hold the whole read-back
+       multiplexer. A local edit also fails if the patch reads back as the
+       base does (``{24'd0, value}``), because bits 31 to 8 of each lane's bus
+       register, and 25 bits of the input station's, then change for the new
+       address, and equivalence needs about 121 more gates (about 340 in all).
+     - serious
+     - The plan prescribes the edit. The new registers and the compare come
+       from the patched RTL, the select is inserted between each lane's
+       ``BEAM_HALF`` register and its existing net, each read-back bit gets one
+       gate ahead of its bus register, and no base cell is replaced. The patch
+       passes the unused bus bits through, which is the same at the ports
+       because a read enters the station chain with zero data.
+     - the instance count of the ECO in its run record and the frozen check of
+       its sign-off run, with equivalence against the patched RTL
+   * - E3
+     - Both revisions: the plan puts every new flop on an existing clock leaf
+       but never says that it joins a scan chain, as the requirements ask. A
+       patch synthesized from RTL brings plain flops, since scan cells are
+       swapped in by the layout flow. The floorplan and scan check counts only
+       cells with a scan input, and the scan shift simulation walks only the
+       chain table, so 47 (``rmap_displaced``) or 3 (``rmap_eta_flag``) flops
+       outside every chain pass both.
+     - serious
+     - Every new flop is a scan flop with its enable on ``scan_en``, inserted
+       in the chain of its strip next to a neighbour on the same clock leaf
+       (the longest base chain holds 763 of the 1,000 allowed). The chain table
+       is written again, and the scan check of a revision counts every flop.
+     - the floorplan and scan check on each revision's DEF, counting every
+       flip-flop, and the scan shift simulation of each revision's netlist
+   * - E4
+     - ``rmap_eta_flag``: the ``STATUS`` read window is counted from port
+       edges, but ``core_clk`` reaches the request synchronizer 4.75 ns after
+       its port, while the request level leaves the bridge 1.34 ns after the
+       ``ring_clk`` port and arrives 0.73 ns later. A ``core_clk`` edge up to
+       about 2.2 ns before ``r`` then takes the request, the read is taken one
+       edge early, and a bit set at ``c5`` reads 0 where the table gives 1. No
+       event is lost, because the next read returns it.
+     - minor
+     - The table gives 1 for ``c4`` or earlier, either outcome for ``c5`` and
+       ``c6``, and 0 for ``c7`` or later, and says that the request may be taken
+       one edge early or one edge late.
+     - ``test=eta_status`` against the new table. The early edge shows only
+       with clock delays, in the slow-corner timing report of the request
+       level path.
+   * - E5
+     - ``rmap_eta_flag``: the event is said to travel about 1 mm north to the
+       control station, but its status registers sit 0.15 to 0.4 mm from the
+       input registers, west of lane 1's eta SRAM, and not at the north end of
+       the strip between the lane 1 and lane 2 SRAMs where the floorplan
+       section puts them.
+     - minor
+     - The distance and the repeater count are corrected. The event register
+       stays, because the window and the bench are defined with it.
+     - none needed beyond the placed timing report of the revision

@@ -298,18 +298,23 @@ it, the read returns:
 =================  ==============================================================
 bit set at         outcome
 =================  ==============================================================
-``c5`` or earlier  1, and the bit is cleared once the status byte has left
+``c4`` or earlier  1, and the bit is cleared once the status byte has left
                    marked done
-``c6``             either 1, with the bit cleared, or 0, with the bit kept (the
+``c5`` or ``c6``   either 1, with the bit cleared, or 0, with the bit kept (the
                    order is free)
 ``c7`` or later    0, and the bit stays set for the next read
 =================  ==============================================================
 
 A returned bit that another object sets after the read was taken stays set. An
-object at ``c7`` or later always counts as after the read, and at ``c6`` the
-order is free. An event is therefore never lost, and with no further event
-exactly one of two successive reads returns it. The free edge ``c6`` allows for
-the request synchronizer resolving one edge late. The table holds for a read
+object at ``c7`` or later always counts as after the read, and at ``c5`` and
+``c6`` the order is free. An event is therefore never lost, and with no
+further event exactly one of two successive reads returns it. Two edges are
+free because the edges are counted at the ports (finding E4). ``core_clk``
+reaches the request synchronizer about 4.7 ns after its port, later than the
+request level arrives there (about 2.1 ns after the ``ring_clk`` port, slow
+corner of the routed base of r05). A ``core_clk`` edge up to about 2 ns before
+``r`` can therefore take the request one edge early, and a synchronizer that
+resolves late takes it one edge late. The table holds for a read
 that the bridge accepts outside the windows after a reset in which the control
 station takes no access (specification, section Timing of a reset in its own
 domain).

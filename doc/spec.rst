@@ -263,8 +263,11 @@ Status bits
 idle (finding R14). A read of ``STATUS`` returns the bits as they are when the
 read is taken. The returned bits are cleared when the frame's status byte
 leaves this chip marked done, so a status read that is lost to a ring reset or
-cut short clears nothing (finding R5). A bit that is set again after the read
-was taken is not cleared, and a set in the same cycle as the clear wins.
+cut short clears nothing (finding R5). The control station keeps a copy of the
+returned bits for that clear and empties it whenever it takes a new access, so
+a later frame's confirmation never clears bits that a lost read returned
+(finding E1). A bit that is set again after the read was taken is not
+cleared, and a set in the same cycle as the clear wins.
 
 Resets
 ------
@@ -518,6 +521,29 @@ taken from the logic, priced as in the base synthesis of the frozen RTL
 write and reset, and about 1.2 gates of read-back. The ECO's own count replaces
 them.
 
+The counts hold only for a local edit, and the ECO is made that way (finding
+E2). The new registers, the type compare and the range test come from the
+synthesized patch. The half-length select is inserted between each lane's
+``BEAM_HALF`` register and the net that it drives today, each read-back bit
+gets one gate ahead of its bus register, and no base cell is replaced or
+removed. Copying the fan-in cones of the changed registers instead would
+replace 421 cells behind the 288 reach registers and 1,476 behind the lane
+stations' bus bits 7 to 0 (routed base of r05). The patch reads the new
+registers back with ``station_in_data`` in their unused bus bits
+(``{station_in_data[31:8], beam_half_dv}`` in a lane station), which is the
+same at the ports because a read enters the station chain with zero data.
+Written as the base's ``{24'd0, beam_half}`` it would change 121 more bus
+bits, which the netlist would then have to change too.
+
+Every new flop is also a scan flop, with its scan enable on ``scan_en``, and
+joins the existing chain of its strip next to a neighbour on the same clock
+leaf (finding E3). The longest base chain holds 763 flops against the 1,000
+allowed. The chain table is written again, and the floorplan and scan check
+of a revision counts every flop of the netlist, not only those with a scan
+input. Stitching adds no instance, but at the base's rate (about 1,270 hold
+buffers on the scan inputs of 7,911 scan flops) the 47 flops of
+``rmap_displaced`` can need about 8 hold buffers, which the margin must carry.
+
 Displaced-vertex half-length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -641,10 +667,14 @@ is registered at edge 1 in the input stage, on its ungated ``core_clk`` leaf,
 and ``ETA_RANGE`` takes it at edge 2 in the control station. An object of the
 first beat therefore sets the bit at edge 2, and an object of the second beat
 at edge 3, both counted from the edge that registers the crossing's first beat.
-We register the event beside the input stage rather than send it straight to
-the control station, about 1 mm north, because the cut logic already drives
-lane registers up to 2 mm away within that cycle. The extra flop leaves the cut
-logic's load as it is and gives the long wire a whole cycle. The same timing at
+We register the event beside the input stage and send it to the control
+station in the next cycle, because the cut logic already drives lane registers
+up to 2 mm away within its own cycle. In the routed base of r05 the status
+registers lie 0.15 to 0.4 mm from the input registers, so the wire needs at
+most one repeater. The range test needs each lane's accepted bit, which ends
+the longest path of the routed base (the type cut into lane 2's clock gate,
+0.31 ns of slack at the slow corner), so it must tap that bit without loading
+the path (finding E5). The same timing at
 the ports, with the window of a ``STATUS`` read, is in the interface document.
 
 =====  ================================================================
@@ -659,7 +689,8 @@ edge   ``rmap_eta_flag``
 ``ETA_RANGE`` follows the rules of section Status bits. Its set logic
 sits on the ungated leaf with the other two bits, a read returns it as it is
 when the read is taken, and only a returned 1 is cleared, once the frame's
-status byte has left marked done. A set in the clearing cycle wins (finding
+status byte has left marked done. Its copy for the clear is emptied with the
+other two bits' whenever the control station takes an access (finding E1). A set in the clearing cycle wins (finding
 R5). While objects keep falling outside the table, the bit is set again right
 after every clearing read.
 

@@ -229,7 +229,10 @@ module rmap_control_station
       status <= (status & ~status_cleared) | status_set;
       if (status_read) begin
         status_returned <= status & ~status_set;
-      end else if (confirm_event) begin
+      end else if (confirm_event || take) begin
+        // A status read cut off before its confirmation leaves its copy
+        // behind, so every new access empties it, and a later frame's
+        // confirmation can't clear bits that no frame delivered.
         status_returned <= '0;
       end else begin
         status_returned <= status_returned & ~status_set;
