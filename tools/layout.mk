@@ -42,3 +42,19 @@ LAYOUT_CHECKS_11_eco := placement power_grid timed routed route_violations anten
 layout_stage = STAGE_SCRIPT=flow/$(2).tcl STAGE_CHECKS="$(LAYOUT_CHECKS_$(1))" LAYOUT_ALLOW="$(LAYOUT_ALLOW)" \
     laypnr -threads $(LAYOUT_THREADS) -no_splash --run-record $(RESULTS)/$(1).run.json --no-guess \
     -exit tools/layout_stage.tcl
+
+# Hand-off views
+# $(call views_stage,STAGE,SCRIPT) runs flow/SCRIPT.tcl for make views on
+# VIEWS_THREADS threads. Its run record goes to VIEWS_WORK, because the results
+# that the views are made from may be a copy that must not change.
+VIEWS_THREADS := 4
+
+# LPN-0006: the timing view leaves out the exceptions between core_clk and
+# ring_clk, since they have -to. They bound only paths between registers inside
+# the block, and no port's path crosses between the clocks, so no arc of the
+# view changes.
+VIEWS_ALLOW := LPN-0006
+views_stage = STAGE_SCRIPT=flow/$(2).tcl STAGE_CHECKS="$(LAYOUT_CHECKS_$(1))" \
+    LAYOUT_ALLOW="$(LAYOUT_ALLOW) $(VIEWS_ALLOW)" \
+    laypnr -threads $(VIEWS_THREADS) -no_splash --run-record $(VIEWS_WORK)/$(1).run.json --no-guess \
+    -exit tools/layout_stage.tcl
