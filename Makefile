@@ -262,3 +262,134 @@ sram-path: $(RESULTS)/final.def
 	SPEF=$(SRAM_PATH_SPEF) openroad -threads 4 -no_splash -exit flow/sram_path.tcl > $(RESULTS)/sram_path.rpt 2>&1 \
 	    || { tail -20 $(RESULTS)/sram_path.rpt; exit 1; }
 	grep -E 'slack|data arrival|data required' $(RESULTS)/sram_path.rpt | head -8
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# make views builds the views of one routed design and reads each back:
+#   make views                 the base, from build/rmap into build/views/rmap
+#   make views RESULTS=build/r05 PARASITICS=build/signoff/r05/parasitics
+#   make views DESIGN=rmap_eta_flag RESULTS=build/eco/rmap_eta_flag
+# The results folder is read, never written, and is no prerequisite, so that
+# the views never start the layout flow. A stamp of its final files decides
+# when the views are made again. The timing views are timed on the parasitics
+# that sign-off extracted from the same layout at each corner, so that they
+# hold the times that were signed off.
+DESIGN ?= rmap
+VIEWS ?= build/views/$(DESIGN)
+VIEWS_WORK ?= $(VIEWS)_work
+PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+TYPICAL_LIB ?= $(SC_HD)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# Cell library of each timing view
+VIEW_LIB_ss_100C_1v60 := $(SLOW_LIB)
+VIEW_LIB_tt_025C_1v80 := $(TYPICAL_LIB)
+VIEW_LIB_ff_n40C_1v95 := $(FAST_LIB)
+
+VIEW_SOURCES := $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.gds
+VIEW_STAMP := $(VIEWS_WORK)/results.stamp
+PARASITICS_STAMP := $(VIEWS_WORK)/parasitics.stamp
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _pg.v _max.spef _min.spef .sdc \
+    $(VIEW_CORNERS:%=_%.lib) _pins.csv) $(VIEWS)/hub_pin_order.csv
+
+# One session of the layout tool; $(3) sets the variables of a timing view.
+# A session that stops may have written its view already, so that is removed.
+define run_view_stage
+	@mkdir -p $(VIEWS) $(VIEWS_WORK)
+	@echo "$(VIEWS_WORK)/$(1)"
+	@DESIGN=$(DESIGN) VIEWS=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) $(3) $(call views_stage,$(1),$(2)) \
+	    > $(VIEWS_WORK)/$(1).log 2>&1 \
+	    || { rm -f $@; tail -40 $(VIEWS_WORK)/$(1).log; exit 1; }
+endef
+
+.PHONY: views views-check views-bad
+views: $(VIEW_FILES)
+	$(MAKE) --no-print-directory views-check
+
+$(VIEW_STAMP): FORCE
+	@mkdir -p $(@D)
+	@for file in $(VIEW_SOURCES); do test -f $$file || { echo "views: no $$file"; exit 1; }; done
+	@python3 flow/stamp.py $@ $(VIEW_SOURCES) -- 'DESIGN=$(DESIGN)'
+
+$(VIEWS)/$(DESIGN).gds: $(VIEW_STAMP)
+	@mkdir -p $(@D)
+	cp $(RESULTS)/final.gds $@
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_pg.v &: $(VIEW_STAMP) flow/handoff_lef.tcl
+	$(call run_view_stage,views_lef,handoff_lef)
+
+$(VIEWS)/$(DESIGN)_max.spef $(VIEWS)/$(DESIGN)_min.spef &: $(VIEW_STAMP) flow/handoff_spef.tcl \
+    $(RC_RULES_MAX) $(RC_RULES_MIN)
+	$(call run_view_stage,views_spef,handoff_spef)
+
+# Sign-off's parasitics, which must come from the same routed DEF
+$(PARASITICS_STAMP): FORCE
+	@mkdir -p $(@D)
+	@python3 flow/handoff_parasitics.py $(RESULTS)/final.def $(PARASITICS) $(VIEW_CORNERS)
+	@python3 flow/stamp.py $@ $(VIEW_CORNERS:%=$(PARASITICS)/%.spef)
+
+# The integration SDC, and beside it the same constraints without the port
+# drivers for the timing views
+$(VIEWS)/$(DESIGN).sdc $(VIEWS_WORK)/timing_view.sdc &: $(VIEW_STAMP) $(PARASITICS_STAMP) $(FUNC_SDC) \
+    $(SLOW_LIB) $(SRAM_LIB_RUN) flow/handoff_sdc.tcl flow/handoff_sdc.py
+	$(call run_view_stage,views_sdc,handoff_sdc,VIEW_SPEF=$(PARASITICS)/ss_100C_1v60.spef)
+	python3 flow/handoff_sdc.py $(VIEWS_WORK)/func_evaluated.sdc $(FUNC_SDC) $(VIEWS)/$(DESIGN).sdc \
+	    $(VIEWS_WORK)/timing_view.sdc
+
+# One timing view a corner, each in a session of its own, since a session with
+# several corners gives the fast view the slow corner's clock-to-output times
+define view_liberty
+$(VIEWS)/$(DESIGN)_$(1).lib: $(VIEW_STAMP) $(PARASITICS_STAMP) $(VIEWS_WORK)/timing_view.sdc $(VIEW_LIB_$(1)) \
+    $(SRAM_LIB_RUN) flow/handoff_liberty.tcl
+	$$(call run_view_stage,views_liberty_$(1),handoff_liberty,VIEW_CORNER=$(1) \
+	    VIEW_LIBERTY="$(VIEW_LIB_$(1)) $(SRAM_LIB_RUN)" VIEW_SPEF=$(PARASITICS)/$(1).spef \
+	    VIEW_SDC=$(VIEWS_WORK)/timing_view.sdc)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_liberty,$(corner))))
+
+$(VIEWS)/$(DESIGN)_pins.csv: $(VIEW_STAMP) flow/handoff_pins.py
+	python3 flow/handoff_pins.py $(RESULTS)/final.def $@
+
+$(VIEWS)/hub_pin_order.csv: doc/hub_pin_order.csv
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Read-back of every view
+CHECK_VIEWS = PYTHONDONTWRITEBYTECODE=1 $(VIEWS_PYTHON) checks/views.py --pin-order doc/hub_pin_order.csv \
+    --timer 'sta -threads $(VIEWS_THREADS) -no_splash -exit'
+
+views-check:
+	$(CHECK_VIEWS) --design $(DESIGN) --views $(VIEWS) --def $(RESULTS)/final.def --corners $(VIEW_CORNERS) \
+	    --libraries $(SLOW_LIB) $(SRAM_LIB_RUN) --work $(VIEWS_WORK)/check
+
+# Broken views, which the read-back must refuse with every planted fault named
+VIEWS_BAD := build/views/bad
+VIEWS_BAD_FOUND := 'netlist: tiny_pg.v lacks 1 ports, such as VSS' 'sdc: names a machine path' \
+    "sdc: the timer reports .*port 'c' not found" 'sdc: 1 ports have no clock, delay, case or exception, such as y' \
+    'sdc: check_setup reports' 'spef: the timer' 'lef: no pin shape for b' 'lef: pin y has no ANTENNADIFFAREA' \
+    'lef: no obstruction on met4' 'gds: label a lies on no pin shape' 'gds: no label y' \
+    'liberty ss_100C_1v60: nominal conditions 25' 'liberty ss_100C_1v60: pin b has no timing arc' \
+    'liberty ss_100C_1v60: no ground pin VSS' 'pin order: hub_pin_order.csv differs'
+
+views-bad:
+	@rm -rf $(VIEWS_BAD)
+	@mkdir -p $(VIEWS_BAD)/views
+	@cp tests/cases/views_bad/tiny* tests/cases/views_bad/hub_pin_order.csv $(VIEWS_BAD)/views/
+	@$(VIEWS_PYTHON) tests/cases/views_bad/make_tiny_gds.py $(VIEWS_BAD)/views/tiny.gds
+	@$(CHECK_VIEWS) --design tiny --views $(VIEWS_BAD)/views --def tests/cases/views_bad/tiny.def \
+	    --corners ss_100C_1v60 --libraries $(SLOW_LIB) --work $(VIEWS_BAD)/check > $(VIEWS_BAD)/check.log 2>&1; \
+	status=$$?; cat $(VIEWS_BAD)/check.log; \
+	test $$status -eq 1 || { echo "views-bad: FAIL exit code $$status, not 1"; exit 1; }; \
+	missing=0; \
+	for found in $(VIEWS_BAD_FOUND); do \
+	    grep -Eq -- "$$found" $(VIEWS_BAD)/check.log || { echo "views-bad: FAIL not found: $$found"; missing=1; }; \
+	done; \
+	test $$missing -eq 0 && echo "views-bad: refused as it must be"
+
+# ECO revisions
+# Each revision is a patch to the frozen RTL, applied to a copy under build/eco/
+# together with its bench, and has its own synthesis and sign-off configuration.
+include eco/eco.mk
+include tools/eco_synthesis.mk
+include flow/eco.mk
