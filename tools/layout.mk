@@ -6,10 +6,6 @@
 
 LAYOUT_THREADS := 8
 
-# Steps that use the tool's own commands, for the stage scripts to source
-LAYOUT_HOOKS := tools/layout_hooks.tcl
-export LAYOUT_HOOKS
-
 # Messages that may pass
 # STA-9790: the SRAM Liberty's default_connection_class, which timing ignores.
 # STA-9719: the fast library repeats the slow one's cells, as it must. Each
