@@ -8,13 +8,18 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
 # Trees of core_clk and ring_clk
-# The lane gates each feed a whole slice, so a single gate gets its clock
-# nearly 3 ns before its registers and the enable path loses that time. The
-# gates may be copied, each copy near its own part of the slice. The SRAM
-# clock pins sit behind the lanes' SRAM gates and are balanced with the flops.
+# The top of the core_clk tree, its gate copies and the buffers of the
+# ungated registers are placed by the clock structure script. The tree builder
+# then builds only below them, one tree for each leaf net, and the ring_clk
+# tree from its pin. No tree is delayed on purpose for hold, since the leaf
+# balance below sets the arrivals.
+source flow/clock_structure.tcl
+source flow/clock_leaves.tcl
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-    -max_skew $::env(CTS_MAX_SKEW) -clone_clock_gates
+set tree_nets [lmap net $leaf_nets {$net getName}]
+lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones -no_tree_balance
 detailed_placement
 
 # Clock nets without a buffer
@@ -40,17 +45,21 @@ foreach net $roots {
     }
     if {!$buffered} {
         insert_buffer -net [$net getName] -buffer_cell $::env(CTS_LEAF_BUFFER) \
-            -buffer_name clock_leaf -net_name clock_leaf
+            -buffer_name clock_leaf -net_name clock_leaf_net
         incr mended
     }
 }
 puts "clock_tree: $mended clock nets given a buffer"
 detailed_placement
 
+# Leaf balance at the slow corner, on the arrivals that the tree gives
+set ::clock_tree_built 1
+read_modes
+balance_leaves $leaf_drivers $::env(CLOCK_DELAY_CELLS) $::env(CLOCK_DELAY_ROUNDS) $::env(CLOCK_DELAY_TOLERANCE)
+
 # Port delays follow the tree
 # With the tree built, the SDC counts every port delay from the mean clock
 # arrival at the registers.
-set ::clock_tree_built 1
 read_modes
 report_clock_latency -digits 3
 report_clock_skew -digits 3

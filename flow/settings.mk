@@ -47,9 +47,11 @@ SUPPLY_PIN_LENGTH ?= 3.2
 # supplies.
 DONT_USE_CELLS ?= sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 # A density of 0.55 drew the logic into the middle of the die, where global
-# routing overflowed, and 0.30 spreads it over the slices.
+# routing overflowed. At 0.30 the slew repair buffered most nets over 100 um,
+# and 0.40 takes about 700 of those buffers out at the same overflow and a
+# better setup slack (runs r06).
 # The SRAM pin registers sit at most SRAM_REGISTER_DEPTH from the SRAM's halo.
-PLACE_DENSITY ?= 0.30
+PLACE_DENSITY ?= 0.40
 SRAM_REGISTER_DEPTH ?= 30
 SRAM_REGISTER_MARGIN ?= 20
 SRAM_REGISTER_RUN ?= 6
@@ -66,6 +68,22 @@ CTS_BUFFERS ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_
 CTS_ROOT_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 CTS_LEAF_BUFFER ?= sky130_fd_sc_hd__clkbuf_4
 CTS_MAX_SKEW ?= 0.25
+
+# Clock structure
+# The trunk and taps use the strongest clock buffer, and a link of 1,000 um
+# costs less than one more buffer would, so each arm of the trunk is one link.
+# The gate copies and the buffers of the ungated registers stand at their taps.
+CLOCK_TRUNK_CELL ?= sky130_fd_sc_hd__clkbuf_16
+CLOCK_TRUNK_LINK ?= 1000
+CLOCK_GATE_CELL ?= sky130_fd_sc_hd__sdlclkp_4
+CLOCK_DIRECT_CELL ?= sky130_fd_sc_hd__clkbuf_16
+# Delay cells for the leaf balance, largest first, each with its delay at the
+# slow corner as measured in a first trial; later rounds use the delays that
+# they measure.
+CLOCK_DELAY_CELLS ?= sky130_fd_sc_hd__clkdlybuf4s50_1 0.87 sky130_fd_sc_hd__clkdlybuf4s25_1 0.52 \
+    sky130_fd_sc_hd__clkbuf_2 0.20
+CLOCK_DELAY_ROUNDS ?= 6
+CLOCK_DELAY_TOLERANCE ?= 0.08
 HOLD_MARGIN ?= 0.15
 SLEW_MARGIN ?= 20
 
@@ -84,18 +102,18 @@ ANTENNA_MARGIN ?= 30
 # Fill
 FILL_CELLS ?= sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 
-# Clock balance on the routed wires
-# The tree repair aims under CLOCK_BALANCE_SKEW. The sizing rounds then aim to
-# bring every register and SRAM clock pin of core_clk into a window of
-# CLOCK_BALANCE_WINDOW, narrower than the specification's 0.30 ns to leave
-# room for the difference between the layout tool's extraction and the
-# sign-off's.
-CLOCK_BALANCE_SKEW ?= 0.20
+# Leaf balance on the routed wires
+# Each leaf's latest register is aimed into a window of CLOCK_BALANCE_WINDOW
+# below the latest register of all. The leaves' own trees spread by up to
+# 0.13 ns on the routed wires, so the window leaves that much of the
+# specification's 0.30 ns to them. A leaf tuned by size may use these cells.
+CLOCK_BALANCE_WINDOW ?= 0.08
 CLOCK_BALANCE_ROUNDS ?= 6
-CLOCK_BALANCE_WINDOW ?= 0.26
-CLOCK_BALANCE_SIZE_ROUNDS ?= 10
-# Expected gain of a larger size, as a share of the cell's stage delay
-CLOCK_BALANCE_LARGER_GAIN ?= 0.35
+CLOCK_BALANCE_DELAY_SIZES ?= sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 \
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 \
+    sky130_fd_sc_hd__clkdlybuf4s50_1
+CLOCK_BALANCE_GATE_SIZES ?= sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
+CLOCK_BALANCE_BUFFER_SIZES ?= sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 
 # Repair on extracted wires
 # The routed wires are extracted with the rules that sign-off uses, so the
