@@ -247,9 +247,13 @@ ci-early: $(RESULTS)/5_3_dplace.odb
 # Sign-off
 # Everything to GDS, then the whole sign-off and the project's own checks. Both
 # always run, and the target fails if either does.
+# After a change that moves the recorded figures, SIGNOFF_RECORD=--record
+# writes them into runs/signoff.csv instead of comparing.
+SIGNOFF_RECORD ?=
+
 signoff: $(RESULTS)/final.gds
 	status=0; \
-	signoff run signoff/rmap.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/rmap.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

@@ -19,7 +19,7 @@ STAGE_DEF = {"11_eco": "final.def"}
 
 # Origins of the cells that a stage adds, by master or by the name that the
 # repair gives a new cell, first match wins
-CLOCK_CELLS = re.compile(r"__(clkbuf|clkinv|clkinvlp|sdlclkp)_")
+CLOCK_CELLS = re.compile(r"__(clkbuf|clkinv|clkinvlp|clkdlybuf4s[0-9]+|sdlclkp)_")
 KINDS = [
     ("antenna diodes", None, re.compile(r"__diode_")),
     ("tie cells", None, re.compile(r"__conb_")),

@@ -408,69 +408,72 @@ Size and ``LANES``
 The requirements estimate about 37,000 placed cells with four lanes, and allow
 three to five after the first synthesis. That synthesis gave 25,140, 32,737 and
 40,233 cells for three, four and five lanes, and the trial placement of four
-lanes came to 39,383 cells, so ``LANES`` is 4. After the clock tree, timing
-repair and hold repair the routed block of run r05 holds 44,784 cells (SRAMs,
-taps, fill and antenna diodes not counted), 21% over the requirements'
-estimate, because the tree and the repairs add their buffers to the trial
-placement's count. The planned size is therefore corrected for ``LANES`` = 4,
-and the project's size check holds the routed count to it:
+lanes came to 39,383 cells, so ``LANES`` is 4. The routed block holds more than
+the trial placement, because the clock tree and the timing, slew and hold
+repairs add their buffers: 44,784 cells in r05 (SRAMs, taps, fill and antenna
+diodes not counted), and 42,084 in r06, where the clock structure below needed
+1,100 fewer hold buffers and a placement density of 0.40 took out about 700
+slew buffers. The planned size is therefore corrected for ``LANES`` = 4, and
+the project's size check holds the routed count to it:
 
-:Planned size: 45,000 placed cells
+:Planned size: 42,000 placed cells
 :Size tolerance: 5%
 
 The tolerance is for what changes from run to run while the logic stays the
-same. In r05 the clock tree, the hold buffers and the slew repair after the
-tree come to about 4,900 cells, and they follow every change of the tree and of
-the timing that it leaves. The count moved by 246 cells from r03 to r05, and
-the two trees tried in r04 had 902 and 738 clock buffers against 979. A
-tolerance of 5% (2,250 cells) lets these cells change by almost half, while one
-lane more or less (about 7,500 synthesized cells) stays far outside it. The
-design is neither padded nor cut to meet the requirements' estimate, which
-stays in the requirements as theirs. Three lanes would come to about 33,000
-cells, but would also cut the hub's four slots to three.
+same. The clock tree, the hold buffers and the slew repair after the tree come
+to about 3,600 cells in r06 and follow every change of the tree and of the
+timing that it leaves: they came to about 4,900 in r05. A tolerance of 5%
+(2,100 cells) lets these cells change by more than half, while one lane more
+or less (about 7,500 synthesized cells) stays far outside it. The design is
+neither padded nor cut to meet the requirements' estimate, which stays in the
+requirements as theirs. Three lanes would come to about 33,000 cells, but
+would also cut the hub's four slots to three.
 
-The table splits the 44,784 cells of r05 (layout of commit 2ebbf3c) by where
-they come from. ``make cell-origins`` writes it for any layout. It reads the
-DEF of every stage and credits each cell to the stage whose DEF first holds it,
-and a cell of the synthesized netlist stays synthesized logic even where layout
-resized it or made it a scan flip-flop.
+The table splits the 42,084 cells of r06 by where they come from, beside the
+44,784 of r05 (layout of commit 2ebbf3c, with the tree builder's own tree and
+a placement density of 0.30). ``make cell-origins`` writes it for any layout.
+It reads the DEF of every stage and credits each cell to the stage whose DEF
+first holds it, and a cell of the synthesized netlist stays synthesized logic
+even where layout resized it or made it a scan flip-flop.
 
-=========================  ==========================================  ======  =====
-origin                     stages                                      cells   share
-=========================  ==========================================  ======  =====
-synthesized logic          synthesis                                   32,718  73.1%
-slew and load repair       detailed placement                           6,438  14.4%
-slew and load repair       clock tree, global route, fix stage          2,011   4.5%
-hold buffers               clock tree, global route, fix stage          1,868   4.2%
-clock tree                 clock tree                                     992   2.2%
-port buffers               detailed placement                             463   1.0%
-tie cells                  detailed placement, global route               111   0.2%
-setup repair               detailed placement, clock tree                 106   0.2%
-antenna repeaters          global and detailed route                       66   0.1%
-scan output buffers        scan stitching                                  11   0.0%
-total                                                                  44,784
-=========================  ==========================================  ======  =====
+=========================  ==========================================  ======  ======
+origin                     stages                                      r06     r05
+=========================  ==========================================  ======  ======
+synthesized logic          synthesis                                   32,646  32,718
+slew and load repair       detailed placement                           5,372   6,438
+slew and load repair       clock tree, global route, fix stage          1,869   2,011
+hold buffers               clock tree, global route, fix stage            762   1,868
+clock tree                 clock tree, leaf balance                       815     992
+port buffers               detailed placement                             463     463
+tie cells                  detailed placement, global route               111     111
+setup repair               detailed placement, clock tree                   0     106
+antenna repeaters          global and detailed route                       35      66
+scan output buffers        scan stitching                                  11      11
+total                                                                  42,084  44,784
+=========================  ==========================================  ======  ======
 
-The clock tree counts 988 buffers, two copied clock gates and a buffer on the
-enable of each copy. The fix stage on the routed database adds 352 of the cells
-(309 hold buffers and 43 slew repairs), and the clock balance stage only
-resizes cells, so it adds none. The 181 antenna diodes, from global route (52)
-and detailed route (129), are left out of the count like taps and fill.
+In r06 the clock tree counts the 18 buffers of the trunk and taps, 32 gate
+copies, the 6 buffers of the ungated registers, 40 delay cells of the leaf
+balance and 719 buffers that the tree builder placed below the leaves. The
+fix stage on the routed database adds 104 cells (79 hold buffers and 25 slew
+repairs). The 87 antenna diodes are left out of the count like taps and fill.
+The synthesized count fell by 72 cells with the control station's fix for
+finding E1, and no setup repair was needed in r06.
 
 The largest added group, the slew and load repair of detailed placement, comes
 from wire length rather than fanout. Synthesis sees no wires and leaves 97% of
 its cells at the smallest drive strengths, and the core is sized for the SRAMs,
-so at a placement density of 0.30 the standard cells cover only about 15% of
-the free core and many nets run far. In r05 the repair buffered about half of
-the nets of 100 to 200 um and 95% of the 1,920 nets over 300 um, and half of
-the buffered nets have one or two loads. They lie in every part of the lane,
-and the one net with most buffers is ``scan_en`` (616). The 0.75 ns slew limit
-is the sign-off's, so no constraint can remove them, and a denser placement
-removes only part. Trial placements of commit 2ebbf3c at densities of 0.40 and
-0.50, not carried past the congestion check, still needed 5,379 and 5,156 of
-these buffers, against 6,474 at 0.30. Most of the length is set by the
+so the standard cells cover only a small part of the free core and many nets
+run far. In r05, at a density of 0.30, the repair buffered about half of the
+nets of 100 to 200 um and 95% of the 1,920 nets over 300 um, and half of the
+buffered nets have one or two loads. They lie in every part of the lane, and
+the one net with most buffers is ``scan_en`` (616). The 0.75 ns slew limit is
+the sign-off's, so no constraint can remove them. A denser placement removes
+part: at 0.40 the placement needs 5,372 of them against 6,438, at the same
+global-route overflow and with more setup slack (r06), while 0.50 drew the
+logic together until the overflow doubled. Most of the length is set by the
 floorplan, in which each lane's logic lies around two SRAMs that take more than
-a third of the core, so these buffers belong in the planned size.
+a third of the core, so the rest belong in the planned size.
 
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~
