@@ -63,8 +63,11 @@ CLOCK_SKEW = $(CHECK_PYTHON)/clock_skew.py --lef $(CHECKS_LEFS) $(CLOCK_LIMITS) 
     --corner ss_100C_1v60 '$(CHECKS_SLOW_LIB) $(CHECKS_SRAM_LIB)' $(CHECKS_RC_RULES).max.calibre \
     --corner ff_n40C_1v95 '$(CHECKS_FAST_LIB) $(CHECKS_SRAM_LIB)' $(CHECKS_RC_RULES).min.calibre \
     --estimate $(CHECKS_PLATFORM)/setRC.tcl
+CLOCK_GATES = $(CHECK_PYTHON)/clock_gates.py --rtl $(CHECKS_RTL) --liberty $(CHECKS_SLOW_LIB) $(CHECKS_SRAM_LIB)
+LOADER_LANE = $(CHECK_PYTHON)/loader_lane.py --rtl $(CHECKS_RTL)
 
-CHECK_TARGETS := check-scan check-reset-state check-reset-structure check-sizes check-clock-skew
+CHECK_TARGETS := check-scan check-reset-state check-reset-structure check-sizes check-clock-skew \
+    check-clock-gates check-loader-lane
 BAD_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
 
 .PHONY: checks checks-bad cell-origins $(CHECK_TARGETS) $(BAD_TARGETS)
@@ -114,6 +117,19 @@ check-sizes:
 check-clock-skew:
 	@$(CLOCK_SKEW) --def $(FINAL_DEF) --sdc $(CHECKS_SDC) --work $(CHECKS_DIR)/clock_skew
 
+# Checks on the RTL alone
+# Every clock gate's test pin is scan_mode itself, so in functional mode a
+# gate passes no edge while its enable is low. The testbench cannot see this,
+# because it stays at the ports.
+check-clock-gates:
+	@$(CLOCK_GATES) --work $(CHECKS_DIR)/clock_gates
+
+# The table loader's lane field taken at every loader edge, rather than only
+# when an access is taken, changes no output of the loader and control station.
+# The proof takes about two minutes.
+check-loader-lane:
+	@$(LOADER_LANE) --variant tests/cases/loader_lane_mutant.patch --work $(CHECKS_DIR)/loader_lane
+
 # Placed cells by origin
 # A table, not a check: every stage DEF of RESULTS is read, from the floorplan
 # to the final one.
@@ -140,6 +156,13 @@ check-sizes-bad: BAD_FOUND = 8 placed cells miss the planned .*corrected in the 
 check-clock-skew-bad: BAD_RUN = $(CLOCK_SKEW) --def tests/cases/layout_bad.def --sdc tests/cases/layout_bad.sdc \
     --work $(CHECKS_DIR)/clock_skew_bad
 check-clock-skew-bad: BAD_FOUND = ss_100C_1v60: core_clk insertion [0-9.]+ ns, skew [0-9.]+ ns, [^;]*skew over 0.3
+
+check-clock-gates-bad: BAD_RUN = $(CLOCK_GATES) --edit tests/cases/clock_gate_bad.ys --work $(CHECKS_DIR)/clock_gates_bad
+check-clock-gates-bad: BAD_FOUND = g_lane.2.\.u_lane\.u_station\.u_station_gate\.u_cell: SCE is constant 1, not scan_mode
+
+check-loader-lane-bad: BAD_RUN = $(LOADER_LANE) --design-patch tests/cases/loader_lane_late.patch \
+    --variant tests/cases/loader_lane_late.patch --work $(CHECKS_DIR)/loader_lane_bad
+check-loader-lane-bad: BAD_FOUND = lemma fails at step [0-9]+.*variant loader_lane_late.patch differs at step [0-9]+
 
 $(BAD_TARGETS):
 	@mkdir -p $(CHECKS_DIR)

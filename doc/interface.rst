@@ -215,18 +215,21 @@ A ring access and a core reset
 
 A ring access and a ring reset
    A frame not yet taken by the core is ended with nothing written and no status
-   byte sent. A write that the core has taken completes on every lane. The core
-   takes an access at the fifth ``core_clk`` rising edge after the ring edge
-   that sends it (an edge at the same instant does not count), or at the sixth
-   when the request synchronizer resolves one edge late. The sending edge is
-   the one after the edge that samples byte 2 of a read or byte 7 of a write.
-   A ring reset that falls before the third of those core edges ends the
-   access, and one that falls after the fourth finds it taken. Between the
-   third and the fourth the order is free. After the bridge leaves reset, the
-   first frame it handles is the first one that starts after an idle input
-   cycle. A status read cut off by the reset clears nothing. A framing error or
-   a refusal by the bridge in the last few ring cycles before a ring reset may
-   be lost from ``STATUS``.
+   byte sent. A write that the core has taken completes on every lane. Counted
+   without clock or reset delays, as a simulation of the RTL counts them, the
+   core takes an access at the fifth ``core_clk`` rising edge after the ring
+   edge that sends it (an edge at the same instant does not count). The sending
+   edge is the one after the edge that samples byte 2 of a read or byte 7 of a
+   write. A ring reset that falls before the third of those core edges ends the
+   access, and one that falls after the third finds it taken. In the routed
+   block the clock insertion delay and the reset's own path move each bound by
+   up to about one core cycle at the ports (finding E4 gives the clock's part),
+   and a synchronizer that resolves late takes the access one edge late, so
+   near a bound the order is free. After the bridge leaves reset, the first
+   frame it handles is the first one that starts after an idle input cycle. A
+   status read cut off by the reset clears nothing. A framing error or a
+   refusal by the bridge in the last few ring cycles before a ring reset may be
+   lost from ``STATUS``.
 
 Frames to this chip closer than the minimum spacing
    A frame whose first byte comes fewer than 32 ring cycles after the first byte

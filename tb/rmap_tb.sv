@@ -1528,6 +1528,87 @@ module rmap_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Ring reset against the core's take of a write
+
+  // A broadcast write of BEAM_HALF, with the ring reset falling in the middle
+  // of the core cycle after the k-th core edge that follows the write's send
+  // edge. For k of 2 or less the write must end with nothing written, and for
+  // k of 3 or more it must complete. The bound comes from the request level's
+  // fourth synchronizer stage, so a lost stage moves it one edge earlier.
+  task automatic ring_reset_against_take();
+    int frame;
+    int core_edges;
+    int counted;
+    bit coincident;
+    string note;
+    longint start;
+    realtime send_time;
+    logic [31:0] lane_value [LANES];
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+
+    write_register(CONTROL, ALL_LANES << 8);
+    old_value = 32'h0000_0011;
+    write_register(BEAM_HALF, old_value);
+    for (int trial = 0; trial < 10; trial++) begin
+      core_edges = 1 + trial % 5;
+      new_value = 32'(8'(old_value + 1 + random_below(200)));
+      ring_quiet();
+      start = free_slot();
+      frame = ring_post(write_command(), BEAM_HALF, new_value, 8, 1'b0, start);
+
+      // the status byte is registered at ring edge 8 of the frame
+      ring_until(start + 7);
+      @(posedge ring_clk);
+      send_time = $realtime;
+      coincident = 1'b0;
+      counted = 0;
+      while (counted < core_edges) begin
+        @(posedge core_clk);
+        if ($realtime > send_time)
+          counted++;
+        else
+          coincident = 1'b1;
+      end
+      @(negedge core_clk);
+      #1.0;
+      ring_rst_n = 1'b0;
+      repeat (3 + random_below(4))
+        @(negedge ring_clk);
+      ring_reset_rise();
+      ring_wait(frame);
+      ring_ready();
+
+      if (!placed(frame, start))
+        continue;
+      if (rx_outcome[frame] != NO_STATUS)
+        fail($sformatf("write cut by a ring reset after core edge %0d of its send left %s", core_edges,
+                       outcome_name(rx_outcome[frame])));
+      for (int lane = 0; lane < LANES; lane++)
+        read_value(BEAM_HALF, lane, lane_value[lane]);
+      for (int lane = 1; lane < LANES; lane++)
+        if (lane_value[lane] !== lane_value[0])
+          fail($sformatf("BEAM_HALF differs between lanes after a ring reset after core edge %0d of the send: %h %h",
+                         core_edges, lane_value[0], lane_value[lane]));
+
+      // A core edge at the very time of the send edge may or may not sample
+      // the new request level, so such a trial only checks that lanes agree.
+      if (!coincident && core_edges <= 2 && lane_value[0] !== old_value)
+        fail($sformatf("ring reset after core edge %0d of a write's send did not end it: BEAM_HALF %h, want %h",
+                       core_edges, lane_value[0], old_value));
+      if (!coincident && core_edges >= 3 && lane_value[0] !== new_value)
+        fail($sformatf("ring reset after core edge %0d of a write's send stopped it: BEAM_HALF %h, want %h",
+                       core_edges, lane_value[0], new_value));
+      note = "";
+      if (coincident)
+        note = "; a core edge fell at the send edge";
+      $display("ring reset after core edge %0d of a write's send: BEAM_HALF %s%s", core_edges,
+               lane_value[0] === new_value ? "new" : "old", note);
+      old_value = lane_value[0];
+    end
+  endtask
+
   // RUN changes with crossings in flight, refused accesses while running.
   task automatic run_run_change();
     logic [2:0] outcome;
@@ -1638,7 +1719,10 @@ module rmap_tb;
       end
       "ring_errors": run_ring_errors();
       "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
+      "ring_reset": begin
+        run_ring_reset();
+        ring_reset_against_take();
+      end
       "run_change": run_run_change();
       default: fail({"unknown test ", test_name});
     endcase
