@@ -1,6 +1,8 @@
 # Equivalence of a netlist with the RTL, by eqcheck.
 #   make equivalence                              build/rmap/synth.v against the RTL
 #   make equivalence EQ_NETLIST=build/rmap/placed.v  a later netlist of the same synthesis
+#   make equivalence EQ_NETLIST=N.v EQ_NAME=NAME EQ_RTL="FILES" EQ_STAGES=DIR
+#                                                 a netlist of changed RTL, with that RTL's synthesis hints
 
 ifndef SYNTHESIS_MK
 include $(dir $(lastword $(MAKEFILE_LIST)))synthesis.mk
@@ -8,6 +10,7 @@ endif
 EQUIVALENCE_GOAL := $(.DEFAULT_GOAL)
 
 EQ_NETLIST ?= $(SYNTH_OUT)
+EQ_RTL ?= $(RTL_FILES)
 EQ_NAME ?= $(basename $(notdir $(EQ_NETLIST)))
 EQ_DIR := build/syn/eq/$(EQ_NAME)
 EQ_STAGES ?= build/syn/lanes$(LANES)/stages
@@ -21,7 +24,7 @@ equivalence: $(EQ_NETLIST) $(SRAM_LIB_RUN)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top rmap -G LANES=$(LANES) --lib $(SLOW_LIB) --lib $(SRAM_LIB_RUN) \
 	    $(addprefix -I ,$(RTL_INCLUDES)) --remove-port scan_out \
-	    --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+	    --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(EQ_RTL) > $(EQ_DIR)/ref.log 2>&1
 	python3 $(TOOLS_DIR)/eqcheck_netlist.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v --top rmap --remove-port scan_out
 	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	printf '%s\n' \

@@ -1,0 +1,12 @@
+# Layout tool for the ECO stage: laypnr, on ECO_THREADS threads.
+
+ECO_THREADS := 4
+
+# Checks at the end of the ECO stage, as for the base's last stage
+LAYOUT_CHECKS_eco := placement power_grid timed routed route_violations antennas
+
+# $(call eco_layout_stage,STAGE,SCRIPT,FOLDER) runs flow/SCRIPT.tcl and records
+# the run in FOLDER/STAGE.run.json.
+eco_layout_stage = STAGE_SCRIPT=flow/$(2).tcl STAGE_CHECKS="$(LAYOUT_CHECKS_$(1))" LAYOUT_ALLOW="$(LAYOUT_ALLOW)" \
+    laypnr -threads $(ECO_THREADS) -no_splash --run-record $(3)/$(1).run.json --no-guess \
+    -exit tools/layout_stage.tcl

@@ -1,0 +1,33 @@
+# Synthesis of the ECO revisions with gatesyn, by synth.tcl and the base's settings
+# Included after synthesis.mk, whose libraries, constraints and threads it takes.
+#   make build/eco/base/synth.v            the base again, with the choices of its build
+#   make build/eco/rmap_displaced/synth.v  a revision, built like the base (synthesize -like)
+
+ECO_SYNTH_BASE := build/eco/base
+
+# $(call eco_gatesyn,FOLDER,FILE LIST,INCLUDES,CHOICES OR none)
+eco_gatesyn = gatesyn $(TOOLS_DIR)/eco_synth.tcl out $(1) lanes $(LANES) threads $(THREADS) like $(4) \
+    liberty $(SLOW_LIB) sram_liberty $(SRAM_LIB_RUN) tech_lef $(TECH_LEF) lefs "$(CELL_LEFS)" \
+    files $(2) includes "$(3)" sdc $(SYNTH_SDC) > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; exit 1)
+
+ECO_SYNTH_SCRIPTS := $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/eco_synth.tcl
+
+# The base, built again from the same script and settings to record its
+# choices, which gives the same netlist as make synth
+$(ECO_SYNTH_BASE)/synth.v: $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) $(ECO_SYNTH_SCRIPTS) $(SRAM_LIB_RUN)
+	rm -rf $(@D)/syn
+	mkdir -p $(@D)/syn
+	python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $(@D)/syn/files.f
+	$(call eco_gatesyn,$(@D)/syn,$(@D)/syn/files.f,$(RTL_INCLUDES),none)
+	cp $(@D)/syn/synth.v $@
+
+.PRECIOUS: build/eco/%/synth.v
+
+build/eco/%/synth.v: build/eco/%/design.json $(ECO_SYNTH_BASE)/synth.v $(SYNTH_SDC) $(ECO_SYNTH_SCRIPTS) $(SRAM_LIB_RUN)
+	rm -rf $(@D)/syn
+	mkdir -p $(@D)/syn
+	python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $(@D)/syn/files.f
+	$(call eco_gatesyn,$(@D)/syn,$(@D)/syn/files.f,$(patsubst rtl/%,$(@D)/rtl/%,$(RTL_INCLUDES)),$(ECO_SYNTH_BASE)/syn/choices.txt)
+	grep -E 'FLOW-04[0-2]|FLOW-063|PROOF-001' $(@D)/syn/synth.log || true
+	cp $(@D)/syn/synth.v $@
+	cat $(@D)/syn/counts.txt
