@@ -391,3 +391,10 @@ views-bad:
 	    grep -Eq -- "$$found" $(VIEWS_BAD)/check.log || { echo "views-bad: FAIL not found: $$found"; missing=1; }; \
 	done; \
 	test $$missing -eq 0 && echo "views-bad: refused as it must be"
+
+# ECO revisions
+# Each revision is a patch to the frozen RTL, applied to a copy under build/eco/
+# together with its bench, and has its own synthesis and sign-off configuration.
+include eco/eco.mk
+include tools/eco_synthesis.mk
+include flow/eco.mk

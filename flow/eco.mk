@@ -1,0 +1,90 @@
+# Layout of the ECO revisions, each on the routed database of the base
+#   make eco-layout ECO=rmap_eta_flag BASE=build/rmap   final.def, final.v and final.gds in build/eco/rmap_eta_flag/
+#   make eco-patch ECO=rmap_eta_flag                    the functional patch alone
+#   make eco-equivalence ECO=rmap_eta_flag              the routed netlist against the revision's RTL
+# Included after eco/eco.mk, whose revision list, ECO and ECO_BUILD it takes.
+
+include tools/eco_layout.mk
+
+BASE ?= build/rmap
+ECO_SRAM_LEF ?= $(BASE)/views/$(SRAM_MASTER).lef
+
+# Settings of the ECO stage
+# A new cell clears fill ECO_FILL_WINDOW um to each side of its first place,
+# and two rows up and down, to find its legal place there. The stage fails
+# when the added and moved cells pass ECO_LIMIT.
+ECO_FILL_WINDOW ?= 10
+ECO_LIMIT ?= 250
+export ECO_FILL_WINDOW ECO_LIMIT
+ECO_LAYOUT_SETTINGS := $(ECO_SETTINGS) ECO_FILL_WINDOW ECO_LIMIT ANTENNA_DIODE ANTENNA_MARGIN
+
+.PHONY: eco-patch eco-layout eco-equivalence
+.PRECIOUS: $(ECO_BUILD)/%/patch.tcl $(ECO_BUILD)/%/eco.stamp $(ECO_BUILD)/%/final.odb $(ECO_BUILD)/%/final.def \
+    $(ECO_BUILD)/%/final.v $(ECO_BUILD)/%/final.gds
+eco-patch: $(foreach revision,$(ECO),$(ECO_BUILD)/$(revision)/patch.tcl)
+eco-layout: $(foreach revision,$(ECO),$(ECO_BUILD)/$(revision)/final.gds)
+eco-equivalence: $(foreach revision,$(ECO),eco-equivalence-$(revision))
+
+# Patch from the base's routed netlist to the revision's synthesis
+$(ECO_BUILD)/%/patch.tcl: $(ECO_BUILD)/%/synth.v $(BASE)/synth.v $(BASE)/final.v $(BASE)/final.def flow/eco_patch.py \
+    flow/eco_netlist.py $(SLOW_LIB) $(SRAM_LIB_RUN)
+	python3 flow/eco_patch.py --base-synth $(BASE)/synth.v --new-synth $< --routed $(BASE)/final.v \
+	    --def $(BASE)/final.def --liberty $(SLOW_LIB) $(SRAM_LIB_RUN) --patch $@.new --report $(@D)/patch.rpt \
+	    > $(@D)/patch.log 2>&1 || { tail -30 $(@D)/patch.log; exit 1; }
+	mv $@.new $@
+	grep -E '^(cells added|[0-9]+ endpoints compared)' $(@D)/patch.rpt
+
+# Layout: the patch on the base's database, placement, clock leaves, scan
+# chains, routing, repair and fill
+$(ECO_BUILD)/%/eco.stamp: FORCE $(BASE)/final.odb $(BASE)/5_2_scan_chains.tsv $(ECO_BUILD)/%/patch.tcl $(FUNC_SDC) \
+    $(SHIFT_SDC) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIB_RUN)
+	@$(call stamp,$(ECO_LAYOUT_SETTINGS),flow/eco_layout.tcl flow/eco_edits.tcl flow/routed_edits.tcl \
+	    flow/corners.tcl $(RC_RULES_MAX) $(RC_RULES_MIN)) 'BASE=$(BASE)'
+
+$(ECO_BUILD)/%/final.odb: $(ECO_BUILD)/%/eco.stamp
+	@echo "$(@D)/eco"
+	@start=$$(date +%s); \
+	RESULTS=$(@D) ECO_BASE=$(BASE) ECO_PATCH=$(@D)/patch.tcl ECO_CHAINS=$(BASE)/5_2_scan_chains.tsv \
+	    $(call eco_layout_stage,eco,eco_layout,$(@D)) > $(@D)/eco.log 2>&1 \
+	    || { tail -40 $(@D)/eco.log; exit 1; }; \
+	echo "elapsed_s $$(( $$(date +%s) - start ))" | tee -a $(@D)/eco.log
+	cat $(@D)/eco_counts.txt
+
+$(ECO_BUILD)/%/final.def $(ECO_BUILD)/%/final.v: $(ECO_BUILD)/%/final.odb ;
+
+$(ECO_BUILD)/%/final.gds: $(ECO_BUILD)/%/final.def flow/gds.py $(ECO_SRAM_LEF)
+	klayout -zz -r flow/gds.py -rd def_file=$(abspath $<) -rd out=$(abspath $@) \
+	    -rd tech_lef=$(abspath $(LAYOUT_TECH_LEF)) -rd cell_lef=$(abspath $(LAYOUT_CELL_LEF)) \
+	    -rd sram_lef=$(abspath $(ECO_SRAM_LEF)) -rd layer_map=$(abspath $(PLATFORM_DIR)/sky130hd.lyt) \
+	    -rd cell_gds=$(CELL_GDS) -rd sram_gds=$(SRAM_GDS) > $(@D)/gds.log 2>&1 \
+	    || { tail -20 $(@D)/gds.log; exit 1; }
+	tail -3 $(@D)/gds.log
+
+# Equivalence of the revision's routed netlist with its changed RTL, with the
+# hints of its own synthesis
+eco-equivalence-%: $(ECO_BUILD)/%/final.v $(ECO_BUILD)/%/design.json
+	$(MAKE) equivalence EQ_NETLIST=$< EQ_DIR=$(ECO_BUILD)/$*/equivalence EQ_STAGES=$(ECO_BUILD)/$*/syn/stages \
+	    EQ_RTL="$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	    $(ECO_BUILD)/$*/design.json)"
+
+# The patch on a small case, and on a routed netlist that no longer matches
+# its base synthesis, which it must refuse
+ECO_CASE_DIR ?= $(ECO_BUILD)/cases
+ECO_CASE = python3 flow/eco_patch.py --base-synth tests/cases/eco_base.v --new-synth tests/cases/eco_changed.v \
+    --liberty $(SLOW_LIB)
+
+.PHONY: check-eco-patch check-eco-patch-bad
+check-eco-patch:
+	@mkdir -p $(ECO_CASE_DIR)
+	$(ECO_CASE) --routed tests/cases/eco_routed.v --patch $(ECO_CASE_DIR)/patch.tcl \
+	    --report $(ECO_CASE_DIR)/patch.rpt > $(ECO_CASE_DIR)/patch.log
+	grep -q '^cells added 3, removed 2,' $(ECO_CASE_DIR)/patch.rpt
+	grep -q '^eco_connect {r2$$_DFF_P_} D' $(ECO_CASE_DIR)/patch.tcl
+
+check-eco-patch-bad:
+	@mkdir -p $(ECO_CASE_DIR)
+	rm -f $(ECO_CASE_DIR)/patch_bad.tcl
+	$(ECO_CASE) --routed tests/cases/eco_routed_bad.v --patch $(ECO_CASE_DIR)/patch_bad.tcl \
+	    --report $(ECO_CASE_DIR)/patch_bad.rpt > $(ECO_CASE_DIR)/patch_bad.log; test $$? -eq 1
+	grep 'differs from the base synthesis at r2/D' $(ECO_CASE_DIR)/patch_bad.rpt
+	test ! -f $(ECO_CASE_DIR)/patch_bad.tcl
