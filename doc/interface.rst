@@ -142,8 +142,8 @@ address  name              where      fields                                    
 0x03     ``CURV_MAX``      input      ``[7:0]``                                            0
 0x04     ``TYPE_MASK_LO``  input      ``[31:0]`` types 0 to 31                             0
 0x05     ``TYPE_MASK_HI``  input      ``[31:0]`` types 32 to 63                            0
-0x06     ``TABLE_ADDR``    loader     ``[7:0]`` WORD, ``[8]`` TABLE (0 eta, 1 curvature),  LANE_MASK all 1
-                                      ``[16+LANES-1:16]`` LANE_MASK
+0x06     ``TABLE_ADDR``    loader     ``[7:0]`` WORD, ``[8]`` TABLE (0 eta,                LANE_MASK all 1
+                                      1 curvature), ``[16+LANES-1:16]`` LANE_MASK
 0x07     ``TABLE_DATA``    loader     ``[31:0]`` the addressed word                        none (SRAM)
 0x08     ``DV_CONTROL``    input      reserved for a later revision, reads as 0            0
 0x10     ``BEAM_HALF``     each lane  ``[7:0]``                                            0

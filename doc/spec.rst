@@ -469,9 +469,11 @@ nets of 100 to 200 um and 95% of the 1,920 nets over 300 um, and half of the
 buffered nets have one or two loads. They lie in every part of the lane, and
 the one net with most buffers is ``scan_en`` (616). The 0.75 ns slew limit is
 the sign-off's, so no constraint can remove them. A denser placement removes
-part: at 0.40 the placement needs 5,372 of them against 6,438, at the same
-global-route overflow and with more setup slack (r06), while 0.50 drew the
-logic together until the overflow doubled. Most of the length is set by the
+part: at 0.40 the placement needs 5,372 of them against 6,438 at 0.30 (r06
+against r05). The global route before detailed routing overflows about as
+much (370 against 385 tracks in the trials of r06, all on gcell edges with
+free tracks) and the setup slack is better, while the congestion check after
+placement rises from 132 to 216 tracks. A trial placement at 0.50 gave 297. Most of the length is set by the
 floorplan, in which each lane's logic lies around two SRAMs that take more than
 a third of the core, so the rest belong in the planned size.
 
@@ -484,14 +486,74 @@ an insertion delay of at most 5.0 ns. With 5% derates on each side, the part of
 a 5.0 ns tree that two registers do not share costs at most about 0.25 ns of
 margin, which the slack at the slow corner must carry.
 
-The tree builder balances the tree on estimated wires. Once the block is
-routed, a balance stage repairs the tree on the extracted wires and then
-sizes the cells above the latest leaves up and the buffers of the earliest
-leaves down. In run r05 this brought core_clk at the slow corner to 0.389 ns
-of skew and 4.81 ns of insertion, from 0.775 and 5.03 ns in r03. The insertion
-target is met and the skew target is not: the lane 3 SRAM clock pins and
-its station gate's leaves stay late, behind tree cells that also clock the
-earliest registers.
+Clock structure
+~~~~~~~~~~~~~~~
+
+``core_clk`` enters at the north centre, above the strip between the lane 1
+and lane 2 SRAMs, which holds no macro from top to bottom. Its 7,636 register
+and SRAM clock pins lie in two rows (r05): about two thirds in the south band
+under the eta SRAMs, and the rest in the channel between the two SRAM rows and
+the strips between the SRAM columns. The SRAM clock pins sit on the south
+faces of both SRAMs and the north face of the eta SRAM. Every lane's registers
+reach over more than its own slice, because the accumulators lie along the
+union chain towards both request pin groups.
+
+The top of the tree is placed by ``flow/clock_structure.tcl``, which finds the
+SRAMs, the core and the clock pin by query:
+
+* a root buffer at the clock pin, and a trunk down the centre strip to the
+  channel (462 um);
+* an arm along the channel each way to the strip between lanes 0 and 1 and
+  the one between lanes 2 and 3 (818 um);
+* in each of these strips a buffer halfway between channel and band, which
+  drives a riser up to the channel and one down to the band (313 um each);
+* eight taps, one at each lane centre in the band and in the channel
+  (409 um from the risers).
+
+Every tap is six clkbuf_16 from the pin and about 2.3 mm of wire, and the two
+sides mirror each other, so the taps differ only by their loads. Each clock
+gate is copied at every tap whose area holds its registers or SRAM pins, with
+the enable and test pins of the original, and the ungated registers get a
+buffer at each tap. A register or SRAM pin belongs to the tap of its nearest
+lane centre, in the channel row if it lies above the middle of the eta SRAMs
+and in the band row otherwise. This gives 47 gates (15 and 32 copies) and 6
+buffers as the tree's leaves, and no leaf shares a branch with another tap.
+The tree builder builds only below the leaves.
+
+A leaf with few pins, such as an SRAM gate copy, ends much sooner than one
+with 400 registers, so the leaves are balanced twice. At the clock tree stage,
+on estimated wires, a delay cell goes in front of each early leaf, the largest
+that still fits its gap to the latest leaf, in rounds with the delays measured
+after each. Once routed, a second balance on the extracted wires aims every
+leaf's latest pin into a window of 0.08 ns below the latest pin of all, with a
+further delay cell or with the size of a leaf's driver or delay cell, each
+size tried in the timer. The builder's trees below the leaves spread by up to
+0.13 ns, so the structure should give about 0.08 + 0.13 = 0.21 ns of skew at
+the slow corner.
+
+The expected delays follow from the stages. At ss a trunk stage costs 0.3 to
+0.5 ns (the trunk buffer drives both arms), so the taps switch at 2.3 to
+2.5 ns. A gate copy and the builder's two or three levels below it add 1.6 to
+2.0 ns for the largest leaves, and the balance brings the others to them,
+which puts the insertion at about 4.4 ns. At ff the cells are about 2.7 times
+faster and the wires no faster, so the taps come at about 0.9 ns, the
+insertion at about 1.7 ns and the skew at about 0.1 ns. At tt, about 1.8 times
+faster than ss, the insertion is about 2.5 ns. The own clock check measures
+ss and ff:
+
+======================  ======================  ======================  ======================
+figure                  expected                r05 (builder's tree)    r06 (this structure)
+======================  ======================  ======================  ======================
+core_clk skew, ss       0.21 ns                 0.389 ns                0.243 ns
+core_clk insertion, ss  4.4 ns                  4.811 ns                4.435 ns
+core_clk skew, ff       0.1 ns                  0.133 ns                0.093 ns
+core_clk insertion, ff  1.7 ns                  not recorded            1.655 ns
+======================  ======================  ======================  ======================
+
+The r06 figures are of the trial layout of commit 788c94a. ``ring_clk`` drives
+287 registers of the ring bridge at the north end of the centre strip and is
+left to the tree builder: 0.062 ns of skew and 1.81 ns of insertion at ss in
+r06.
 
 RTL freeze
 ----------
@@ -722,8 +784,12 @@ Tests of the revisions
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The bench checks each revision against the reference model extended by the
-arithmetic above, on the revision's RTL and netlists. Every base run must also
-pass on each revision.
+arithmetic above, on the revision's RTL and netlists. The base runs also pass
+on each revision, with two changes that the revisions make necessary: the
+base ``registers`` run writes every address, ``DV_CONTROL`` among them, and
+reads back its fields in ``rmap_displaced``, and the base runs expect
+``ETA_RANGE`` in ``rmap_eta_flag`` wherever their traffic holds objects
+outside the table, since the bit has no enable.
 
 =======================  ==========================================================
 run                      what it checks in ``rmap_displaced``
@@ -747,7 +813,8 @@ run                      what it checks in ``rmap_displaced``
                          alone in mid-traffic and in every phase of a broadcast
                          ``BEAM_HALF_DV`` write (values kept, all lanes agree,
                          requests still match the model, a frame right after it)
-base runs                all twelve, unchanged, with ``DV_CONTROL`` at reset
+base runs                all twelve with ``DV_CONTROL`` at reset, the
+                         ``registers`` run reading back ``DV_CONTROL``'s fields
 =======================  ==========================================================
 
 =======================  ==========================================================

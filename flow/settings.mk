@@ -48,8 +48,9 @@ SUPPLY_PIN_LENGTH ?= 3.2
 DONT_USE_CELLS ?= sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 # A density of 0.55 drew the logic into the middle of the die, where global
 # routing overflowed. At 0.30 the slew repair buffered most nets over 100 um,
-# and 0.40 takes about 700 of those buffers out at the same overflow and a
-# better setup slack (runs r06).
+# and 0.40 takes about 700 of those buffers out. Its global route before
+# detailed routing overflows about as much (370 against 385 tracks, all on
+# edges with free tracks), and its setup slack is better (runs r06).
 # The SRAM pin registers sit at most SRAM_REGISTER_DEPTH from the SRAM's halo.
 PLACE_DENSITY ?= 0.40
 SRAM_REGISTER_DEPTH ?= 30

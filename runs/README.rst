@@ -20,7 +20,9 @@ that still have free tracks. The global route before detailed routing, after
 the clock tree and its repairs, starts at 197 tracks in r02 and 298 in r03 and
 r05, and detailed routing then ended without a violation. That figure was not
 taken for r04, whose two clock trees were built from settings that no commit
-holds.
+holds. r06 and r07 place at a density of 0.40 and share one placement: their
+congestion check gives 216 tracks, and their global route before detailed
+routing 370.
 
 .. list-table::
    :header-rows: 1
@@ -85,3 +87,23 @@ holds.
      - 0
      - 44,965
      - 462,836
+   * - `r06 <r06_clock_structure.rst>`_
+     - 788c94a
+     - routed in scratch folders, trial c kept (slack of the layout tool's extraction)
+     - +0.364
+     - 0
+     - +0.116
+     - 216
+     - 0
+     - 42,171
+     - 448,501
+   * - `r07 <r07_base_signoff.rst>`_
+     - b9cfb41
+     - GDS, SIGNOFF PASS from a clean checkout; the base of the ECO revisions
+     - +0.428
+     - 0
+     - +0.108
+     - 216
+     - 0
+     - 42,171
+     - 448,501
