@@ -27,15 +27,20 @@ run                what it checks
                    table read at the worst clock phase (R8), reserved registers
 ``ring_errors``    refused accesses, frames closer than 32 ring cycles, short and
                    long frames, an event while the ring is idle (R14), a status read
-                   with an event in the clearing cycle (R5)
+                   with an event in the clearing cycle (R5), and a three-byte status
+                   read followed by a CONTROL write that completes, after which the
+                   next status read must still return REFUSED (E1)
 ``core_reset``     a core reset in mid-traffic, between the request beats (R13), in
                    every phase of a ring write (R3) and of a table write with
                    read-back (R16, S1), and a crossing in the first cycle after it
                    (two seeds)
 ``ring_reset``     a ring reset in mid-traffic, mid-frame and in every phase of a
-                   broadcast write (R4, R5, R6, S2), a frame right after it, and a
-                   ring reset after each of the first five core edges that follow a
-                   write's send edge, against the bound of the interface (two seeds)
+                   broadcast write (R4, R5, R6, S2), a frame right after it, a ring
+                   reset after each of the first five core edges that follow a
+                   write's send edge, against the bound of the interface, and a
+                   status read cut off by a ring reset after the core took it,
+                   followed by a CONTROL write, after which the next status read
+                   must still return REFUSED and FRAMING (E1) (two seeds)
 ``run_change``     RUN set and cleared around crossings, and cleared right after a
                    full crossing (R2)
 =================  ====================================================================
@@ -58,6 +63,13 @@ mutants over all modules, with 2 more proved equivalent, and 19 of 20 in
 control logic, with 1 more proved equivalent. A gate-level run of the sweep
 was made only on a netlist of a build in progress, so the gate-level figures
 of these runs come from the next whole sign-off run.
+
+Both E1 sequences fail on the control station of the parent of d0ce000, which
+lacks the fix. There the status read after the CONTROL write returned 0x1
+instead of 0x3 in ``test=ring_errors +seed=6``, and 0x0 instead of 0x2 and 0x3
+in ``test=ring_reset`` with seeds 8 and 18. On the RTL of d0ce000 all twelve
+runs passed in Verilator, and ``test=ring_errors +seed=6`` and
+``test=ring_reset +seed=8`` passed in the four-state simulator.
 
 Mutants that need more than the bench
 -------------------------------------
@@ -133,3 +145,123 @@ Known weaknesses
   S2. The reset structure check (``checks/reset_structure.py``) shows instead
   that no register but a reset synchronizer's first stage is cleared
   asynchronously.
+
+Revisions
+---------
+
+Each ECO revision is checked by this bench with a patch of its own,
+``eco/rmap_displaced/bench.patch`` and ``eco/rmap_eta_flag/bench.patch``,
+which ``make eco-rtl`` applies with the revision's RTL patch to copies under
+``build/eco/``. A patch changes a few lines of ``tb/rmap_tb.sv`` and adds the
+revision's runs in a file that the bench includes (``tb/rmap_tb_displaced.svh``
+or ``tb/rmap_tb_eta_flag.svh``), so it keeps applying while the base bench
+grows. The reference model takes the revision
+as an argument (``Rmap("displaced")``), and ``model/make_cases.py`` writes the
+cases of both revisions beside the base's, under names that start with the
+revision. A base case whose expected values differ under a revision's model is
+written again as ``<revision>_base_<name>.hex``. Only ``registers`` differs, in
+``rmap_displaced``, because it writes all ones to ``DV_CONTROL`` and
+``BEAM_HALF_DV`` and reads them back. The case writer also requires that at
+least 75% of the displaced objects in its traffic get a different mask from
+the second half-length, so that these runs cannot pass on RTL without it.
+
+Sign-off takes at most twelve runs, so each revision keeps the base's twelve
+and starts its own runs after some of them, in the same simulation, when
+``+then=NAME`` is given. The bench waits until the base run's traffic has
+ended, resets the core and plays the revision run. ``eco/<revision>/bench.json``
+holds the list of runs, which replaces the base's, and the include path of the
+revision's file:
+
+================================  =========================  ==================
+base run                          ``rmap_displaced``         ``rmap_eta_flag``
+================================  =========================  ==================
+``+test=random +seed=1``          ``displaced``
+``+test=random +seed=2``          ``displaced_limits``
+``+test=corners +seed=3``         ``displaced_off``          ``eta_range``
+``+test=sparse +seed=4``                                     ``eta_rejected``
+``+test=registers +seed=5``       ``displaced_registers``
+``+test=ring_errors +seed=6``                                ``eta_status``
+``+test=core_reset +seed=7``      ``displaced_resets``       ``eta_resets``
+``+test=ring_reset +seed=18``     ``displaced_resets``       ``eta_resets``
+``+test=run_change +seed=9``                                 ``eta_status``
+================================  =========================  ==================
+
+The workload, ``core_reset`` with seed 17 and ``ring_reset`` with seed 8 run
+alone, and the workload still prints its figures. What each revision run
+covers is tabled in the specification, section Tests of the revisions. A few
+points of how they do it:
+
+* ``displaced``, ``displaced_limits``, ``displaced_off``, ``eta_range`` and
+  ``eta_rejected`` play model cases. ``displaced_registers`` plays one, then
+  writes both registers while the directed runs' traffic flows: refused while
+  ``RUN`` is 1, and taken at the minimum frame spacing after ``RUN`` is
+  cleared.
+* The reset runs send a crossing at the fourth core edge after the core reset
+  rises, place the first frame after a core reset where the bridge surely sees
+  the core out of reset, and start the first frame after a ring reset at the
+  fifth ring edge after the rise, which is the first that the bridge handles.
+* ``eta_status`` predicts ``c1`` of a ``STATUS`` read from the measured edge
+  times and places one object so that it sets the bit at each of ``c3`` to
+  ``c9``, four times each, and it fails if an edge of the sweep is never hit.
+  It and ``eta_resets`` also play the two sequences of finding E1 with
+  ``ETA_RANGE`` set: a three-byte status read, and a status read cut off by a
+  ring reset, each followed by a completed ``CONTROL`` write.
+
+Since ``ETA_RANGE`` has no enable, every run of ``rmap_eta_flag`` expects it
+from the objects sent. A scoreboard in the revision's file watches the hub
+ports as the core samples them, and takes the cuts (``ETA_BASE``,
+``CURV_MAX``, ``TYPE_MASK``) from the writes that left marked done. An
+accepted object outside the table in a beat sampled at edge ``n`` sets the bit
+at ``n + 2``. A ``STATUS`` read that leaves marked done must return the bit if
+it was set at ``c4`` or earlier since the last read that returned it, may
+return it if it was set at ``c5`` or ``c6``, and must not for ``c7`` or later.
+In the windows after a reset in which the control station takes no access, a
+read may be taken later, and the scoreboard then also accepts events up to six
+edges after the window. An object in a crossing that may run under either
+value of ``RUN``, because a write of ``RUN`` is under way, may or may not set
+the bit, and so may every object after a write of a cut that a reset cut
+short, until the next core reset. ``check_read`` leaves bit 2 to the
+scoreboard, while the model cases of the revision expect it from the model.
+
+Results of the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off runs below used the copies that ``make eco-rtl`` made on top of
+commit fe0c62c with the RTL patches of both revisions and the bench patches
+above.
+
+=============================  ==================  ==================
+check                          ``rmap_displaced``  ``rmap_eta_flag``
+=============================  ==================  ==================
+lock, design, bench            pass, 12 runs       pass, 12 runs
+lines, branches covered        99.8%, 98.9%        99.8%, 98.8%
+mutants over all modules       29 of 30            29 of 30
+mutants in control logic       20 of 20            20 of 20
+=============================  ==================  ==================
+
+The twelve runs take about 12 s (``rmap_displaced``) and 14 s
+(``rmap_eta_flag``) together in Verilator. The workload gives 2.0 cycles per
+request, 4.0 objects per cycle and 8 cycles of latency on both, as on the
+base. The surviving mutant is the base's station clock gate test pin, which
+section Mutants that need more than the bench covers. Four-state runs in the
+simulator on the same copies passed for ``core_reset`` (seed 7) followed by
+``displaced_resets``, ``ring_reset`` (seed 18) followed by ``eta_resets`` and
+``ring_errors`` followed by ``eta_status``.
+
+On the unpatched base RTL the same benches fail, as they must (sign-off runs
+of the design and bench checks). With the bench of ``rmap_displaced`` the six
+runs that carry a revision run fail, on reads of the new registers and on
+requests without the second half-length, and the other six pass. With the
+bench of ``rmap_eta_flag`` the five runs that carry a revision run fail, and
+so does ``+test=ring_reset +seed=8``, whose status read under traffic misses
+the bit. The RTL patch of ``rmap_eta_flag`` on the base before its fix of
+finding E1 (the parent of commit d0ce000) fails ``eta_status`` and
+``eta_resets`` on the two E1 sequences.
+
+Not run: the gate-level check and equivalence of the revisions, which need
+their netlists. The refusal for a pipeline that has not drained stays out of
+reach from the ports, as in the base, so ``displaced_registers`` shows only
+that a write at the minimum spacing after ``RUN`` is cleared is taken. The
+early edge of finding E4 needs clock delays, which no run here has, so the
+sweep shows only that ``c4`` and earlier return the bit and ``c7`` and later
+do not.

@@ -9,7 +9,7 @@ ECO_REVISIONS := rmap_displaced rmap_eta_flag
 ECO ?= $(ECO_REVISIONS)
 ECO_BUILD := build/eco
 ECO_LIMIT ?= 250
-ECO_JOBS ?= 4
+ECO_JOBS ?= $(SIGNOFF_JOBS)
 
 .PHONY: eco-rtl eco-synth eco-bench eco-ci FORCE
 .PRECIOUS: $(ECO_BUILD)/%/sources.stamp $(ECO_BUILD)/%/design.json $(ECO_BUILD)/%/size.txt

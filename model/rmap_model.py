@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Reference model of rmap, after the Tatoosh-RMAP specification (Function) and interface (Registers)."""
+"""Reference model of rmap and its revisions, after the Tatoosh-RMAP specification (Function,
+Revisions) and interface (Registers)."""
 
 LANES = 4
 LAYERS = 8
@@ -24,6 +25,9 @@ PHI_TOL_LO = 0x14
 PHI_TOL_HI = 0x15
 RING_BOUND = 0x20
 
+# STATUS.ETA_RANGE of rmap_eta_flag
+ETA_RANGE = 0b100
+
 # outcome bits of a frame's status byte
 DONE = 0b001
 REFUSED = 0b010
@@ -32,6 +36,9 @@ LATE = 0b100
 ETA_TABLE = 0
 CURV_TABLE = 1
 ALL_LANES = (1 << LANES) - 1
+
+# the base and its two ECO revisions, each made on the base alone
+REVISIONS = ("base", "displaced", "eta_flag")
 
 
 class UnloadedWord(Exception):
@@ -54,6 +61,7 @@ def unpack_object(word):
 class Lane:
     def __init__(self):
         self.beam_half = 0
+        self.beam_half_dv = 0
         self.bin_width = [0] * LAYERS
         self.phi_tol = [0] * LAYERS
         self.ring_bound = [[0] * RINGS for _ in range(LAYERS)]
@@ -65,7 +73,10 @@ class Lane:
 class Rmap:
     """Register state, tables and request arithmetic of one chip."""
 
-    def __init__(self):
+    def __init__(self, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
         self.lanes = [Lane() for _ in range(LANES)]
         self.core_reset()
 
@@ -80,8 +91,11 @@ class Rmap:
         self.table_word = 0
         self.table_select = ETA_TABLE
         self.table_lanes = ALL_LANES
+        self.dv_enable = 0
+        self.dv_type = 0
         for lane in self.lanes:
             lane.beam_half = 0
+            lane.beam_half_dv = 0
             lane.bin_width = [0] * LAYERS
             lane.phi_tol = [0] * LAYERS
             lane.ring_bound = [[0] * RINGS for _ in range(LAYERS)]
@@ -110,6 +124,9 @@ class Rmap:
             self.table_word = data & 0xFF
             self.table_select = (data >> 8) & 1
             self.table_lanes = (data >> 16) & ALL_LANES
+        elif address == DV_CONTROL and self.revision == "displaced":
+            self.dv_enable = data & 1
+            self.dv_type = (data >> 8) & 0x3F
         elif address == TABLE_DATA:
             for index, lane in enumerate(self.lanes):
                 if self.table_lanes >> index & 1:
@@ -117,6 +134,8 @@ class Rmap:
                     table[self.table_word] = data
             self.table_word = (self.table_word + 1) & 0xFF
         elif 0x10 <= address <= 0x2F:
+            if address == BEAM_HALF_DV and self.revision != "displaced":
+                return DONE
             for index, lane in enumerate(self.lanes):
                 if self.lane_mask >> index & 1:
                     self._write_lane(lane, address, data)
@@ -127,6 +146,8 @@ class Rmap:
         byte = [(data >> (8 * j)) & 0xFF for j in range(4)]
         if address == BEAM_HALF:
             lane.beam_half = byte[0]
+        elif address == BEAM_HALF_DV:
+            lane.beam_half_dv = byte[0]
         elif address in (BIN_WIDTH_LO, BIN_WIDTH_HI):
             base = 4 * (address - BIN_WIDTH_LO)
             lane.bin_width[base:base + 4] = byte
@@ -172,12 +193,16 @@ class Rmap:
             return self.type_mask >> 32
         if address == TABLE_ADDR:
             return self.table_word | (self.table_select << 8) | (self.table_lanes << 16)
+        if address == DV_CONTROL and self.revision == "displaced":
+            return self.dv_enable | (self.dv_type << 8)
         if 0x10 <= address <= 0x2F:
             if lane_number >= LANES:
                 return 0
             lane = self.lanes[lane_number]
             if address == BEAM_HALF:
                 return lane.beam_half
+            if address == BEAM_HALF_DV and self.revision == "displaced":
+                return lane.beam_half_dv
             if address in (BIN_WIDTH_LO, BIN_WIDTH_HI):
                 return pack_bytes(lane.bin_width[4 * (address - BIN_WIDTH_LO):][:4])
             if address in (PHI_TOL_LO, PHI_TOL_HI):
@@ -196,6 +221,16 @@ class Rmap:
         run = self.run if run is None else run
         return bool(run) and bool(self.type_mask >> kind & 1) and abs(curvature) <= self.curv_max
 
+    def displaced(self, word):
+        """The object takes BEAM_HALF_DV in rmap_displaced."""
+        kind = word & 0x3F
+        return self.revision == "displaced" and bool(self.dv_enable) and kind == self.dv_type
+
+    def outside_table(self, word):
+        """The eta lies outside the eta table, which rmap_eta_flag reports."""
+        eta = (word >> 24) & 0xFF
+        return eta < self.eta_base or eta > self.eta_base + 127
+
     def object_mask(self, lane_number, word):
         """512-bit mask of one accepted object, bit 64k + 8r + s."""
         eta, phi, curvature, _ = unpack_object(word)
@@ -207,22 +242,31 @@ class Rmap:
             raise UnloadedWord(f"eta entry {index} of lane {lane_number}")
         if bends is None:
             raise UnloadedWord(f"curvature code {curvature & 0xFF} of lane {lane_number}")
+        half = lane.beam_half_dv if self.displaced(word) else lane.beam_half
         mask = 0
         for layer in range(LAYERS):
             z = (words[layer // 4] >> (8 * (layer % 4))) & 0xFF
             bend = signed(bends >> (4 * layer), 4)
-            rings = ring_select(z, lane.beam_half + lane.bin_width[layer], lane.ring_bound[layer])
+            rings = ring_select(z, half + lane.bin_width[layer], lane.ring_bound[layer])
             sectors = sector_select(phi, bend, lane.phi_tol[layer])
             mask |= layer_mask(rings, sectors) << (64 * layer)
         return mask
 
     def crossing(self, beats, run=None):
-        """Request of one crossing: beats is two lists of LANES words or None."""
+        """Request of one crossing: beats is two lists of LANES words or None.
+
+        run overrides RUN for the mask only. ETA_RANGE follows the chip's own
+        RUN, since a crossing processed with RUN = 0 accepts nothing.
+        """
         mask = 0
         for beat in beats:
             for lane_number, word in enumerate(beat):
-                if word is not None and self.accepted(word, run):
+                if word is None:
+                    continue
+                if self.accepted(word, run):
                     mask |= self.object_mask(lane_number, word)
+                if self.revision == "eta_flag" and self.accepted(word) and self.outside_table(word):
+                    self.status |= ETA_RANGE
         return mask
 
 
@@ -335,6 +379,59 @@ def self_test():
     assert chip.read(TABLE_DATA) == (REFUSED, None)
     assert chip.peek(CONTROL) == 1
     assert chip.read(STATUS) == (DONE, REFUSED)
+    assert chip.read(STATUS) == (DONE, 0)
+
+    # rmap_displaced: the window of the example in section Revisions
+    chip = Rmap("displaced")
+    chip.write(BEAM_HALF, 10)
+    chip.write(BEAM_HALF_DV, 60)
+    chip.write(BIN_WIDTH_LO, 5)
+    chip.write(DV_CONTROL, 1 | (7 << 8))
+    lane = chip.lanes[0]
+    for kind, window in ((7, (35, 165)), (6, (85, 115))):
+        half = lane.beam_half_dv if chip.displaced(pack_object(0, 0, 0, kind)) else lane.beam_half
+        assert z_window(100, half + lane.bin_width[0]) == window
+    chip.write(DV_CONTROL, 7 << 8)
+    assert not chip.displaced(pack_object(0, 0, 0, 7))
+
+    # rmap_displaced registers, and the same addresses elsewhere
+    for revision, control, half in (("displaced", 0x3F01, 0xFF), ("base", 0, 0), ("eta_flag", 0, 0)):
+        chip = Rmap(revision)
+        chip.write(DV_CONTROL, 0xFFFFFFFF)
+        chip.write(BEAM_HALF_DV, 0xFFFFFFFF)
+        assert chip.peek(DV_CONTROL) == control and chip.peek(BEAM_HALF_DV, 3) == half
+        assert chip.peek(BEAM_HALF_DV, LANES) == 0
+        chip.write(CONTROL, 1)
+        assert chip.write(DV_CONTROL, 0) == REFUSED and chip.write(BEAM_HALF_DV, 0) == REFUSED
+        assert chip.peek(DV_CONTROL) == control
+        chip.core_reset()
+        assert chip.peek(DV_CONTROL) == 0 and chip.peek(BEAM_HALF_DV) == 0
+
+    # rmap_eta_flag: the ends of the table for the examples in section Revisions
+    chip = Rmap("eta_flag")
+    for eta_base, below, above in ((40, 40, 88), (0, 0, 128), (1, 1, 127), (127, 127, 1), (128, 128, 0),
+                                   (255, 255, 0)):
+        chip.eta_base = eta_base
+        found = [eta for eta in range(256) if chip.outside_table(pack_object(eta, 0, 0, 0))]
+        assert len([eta for eta in found if eta < eta_base]) == below
+        assert len([eta for eta in found if eta > eta_base]) == above
+    chip.eta_base = 40
+    assert not chip.outside_table(pack_object(40, 0, 0, 0)) and not chip.outside_table(pack_object(167, 0, 0, 0))
+
+    # ETA_RANGE needs RUN = 1 and an accepted object, and clears on read
+    chip = Rmap("eta_flag")
+    for lane in chip.lanes:
+        lane.eta = [0] * 256
+        lane.curv = [0] * 256
+    chip.write(TYPE_MASK_LO, 1)
+    outside = pack_object(255, 0, 0, 0)
+    chip.crossing([[outside] + [None] * (LANES - 1), [None] * LANES], run=1)
+    assert chip.peek(STATUS) == 0
+    chip.write(CONTROL, 1)
+    chip.crossing([[None] * LANES, [pack_object(255, 0, 0, 1)] + [None] * (LANES - 1)])
+    assert chip.peek(STATUS) == 0
+    chip.crossing([[None] * LANES, [None] * (LANES - 1) + [outside]])
+    assert chip.read(STATUS) == (DONE, ETA_RANGE)
     assert chip.read(STATUS) == (DONE, 0)
     return True
 

@@ -1158,6 +1158,7 @@ module rmap_tb;
                        value));
       clear_status();
     end
+    status_read_short_then_write();
     check_read(STATUS, 0, 0, "at the end");
   endtask
 
@@ -1451,6 +1452,7 @@ module rmap_tb;
     if (rx_outcome[frame] != NO_STATUS)
       fail("a status read cut off by a ring reset left with its status byte");
     check_read(STATUS, 0, REFUSED_BIT, "after a status read cut off by a ring reset");
+    status_read_cut_then_write();
 
     // broadcast writes: all lanes agree whatever the phase of the reset
     write_register(CONTROL, ALL_LANES << 8);
@@ -1607,6 +1609,76 @@ module rmap_tb;
                lane_value[0] === new_value ? "new" : "old", note);
       old_value = lane_value[0];
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Status bits after a status read that was never delivered
+
+  // A status read that the core has taken is cut off by a ring reset before
+  // its status byte leaves, and the next frame is a CONTROL write that
+  // completes. That write's confirmation must clear nothing, so the next
+  // status read still returns every bit. The reset falls after ring edge 6 or
+  // 17 of the read's frame, well clear of the take near edge 4 and of the
+  // status byte at edge 23.
+  task automatic status_read_cut_then_write();
+    int frame;
+    longint start;
+    logic [31:0] control_now;
+    logic [31:0] want;
+
+    ring_quiet();
+    read_value(CONTROL, 0, control_now);
+    for (int trial = 0; trial < 2; trial++) begin
+      clear_status();
+      provoke_refusal();
+      want = REFUSED_BIT;
+      if (trial == 1) begin
+        frame = ring_post(write_command(), ETA_BASE, random32(), 2);
+        ring_wait(frame);
+        want |= FRAMING;
+      end
+
+      ring_quiet();
+      start = free_slot();
+      frame = ring_post(8'h00, STATUS, random32(), 8, 1'b0, start);
+      ring_until(start + (trial == 0 ? 5 : 16));
+      ring_reset_pulse(5);
+      ring_wait(frame);
+      ring_ready();
+      if (placed(frame, start) && rx_outcome[frame] != NO_STATUS)
+        fail($sformatf("a status read cut off by a ring reset left %s", outcome_name(rx_outcome[frame])));
+
+      // the late reset lets the first data byte out, which shows that the read was taken
+      if (trial == 1 && (!rx_data_seen[frame][0] || (rx_data[frame] & (FRAMING | REFUSED_BIT)) !== want))
+        fail($sformatf("a status read cut off late carried %h in data bytes %b, want %h", rx_data[frame],
+                       rx_data_seen[frame], want));
+
+      write_register(CONTROL, control_now);
+      check_read(STATUS, int'(random_below(8)), want, "after a cut-off status read and a CONTROL write");
+      check_read(STATUS, int'(random_below(8)), 0, "after the bits were delivered");
+    end
+  endtask
+
+  // The same with the status read in a three-byte frame, which the core
+  // performs but which has no status byte. The frame sets FRAMING itself.
+  task automatic status_read_short_then_write();
+    int frame;
+    logic [31:0] control_now;
+
+    ring_quiet();
+    read_value(CONTROL, 0, control_now);
+    clear_status();
+    provoke_refusal();
+
+    frame = ring_post(8'h00, STATUS, random32(), 3);
+    ring_wait(frame);
+    if (rx_outcome[frame] != NO_STATUS)
+      fail($sformatf("a three-byte status read left %s", outcome_name(rx_outcome[frame])));
+
+    write_register(CONTROL, control_now);
+    check_read(STATUS, int'(random_below(8)), REFUSED_BIT | FRAMING,
+               "after a three-byte status read and a CONTROL write");
+    check_read(STATUS, int'(random_below(8)), 0, "after the bits were delivered");
   endtask
 
   // RUN changes with crossings in flight, refused accesses while running.
