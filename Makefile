@@ -246,17 +246,32 @@ ci-early: $(RESULTS)/5_3_dplace.odb
 	signoff run signoff/rmap.toml --early $(RESULTS)/5_3_dplace.def --out build/signoff/ci-early
 
 # Sign-off
-# Everything to GDS, then the whole sign-off and the project's own checks. Both
-# always run, and the target fails if either does.
-# After a change that moves the recorded figures, SIGNOFF_RECORD=--record
-# writes them into runs/signoff.csv instead of comparing.
+# The base to GDS, its whole sign-off and the project's own checks, then each
+# ECO revision on the base's routed database, with its sign-off and own checks.
+# Everything runs, and the target fails if anything does. After a change that
+# moves the recorded figures, SIGNOFF_RECORD=--record writes them into
+# runs/signoff.csv instead of comparing.
 SIGNOFF_RECORD ?=
 
 signoff: $(RESULTS)/final.gds
 	status=0; \
 	signoff run signoff/rmap.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) checks || status=1; \
+	for revision in $(ECO_REVISIONS); do \
+	    if $(MAKE) eco-layout ECO=$$revision; then \
+	        signoff run signoff/$$revision.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	        $(MAKE) eco-checks ECO=$$revision || status=1; \
+	    else \
+	        status=1; \
+	    fi; \
+	done; \
 	exit $$status
+
+# The project's own checks on one revision, whose floorplan is the base's
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) checks RESULTS=$(ECO_BUILD)/$(ECO) CHECKS_DIR=build/checks/$(ECO) \
+	    CHECKS_DESIGN=$(ECO_BUILD)/$(ECO)/design.json CHECKS_FLOORPLAN_DEF=$(RESULTS)/1_floorplan.def
 
 # SRAM read path margin
 # The SRAMs have a typical view only, so this margin is an estimate and is

@@ -21,7 +21,8 @@ SCAN_NETLIST ?= $(CHECKS_DIR)/$(notdir $(basename $(SCAN_DEF))).v
 SCAN_CHAINS ?= $(RESULTS)/5_2_scan_chains.tsv
 CHECKS_FLOORPLAN_DEF ?= $(RESULTS)/1_floorplan.def
 CHECKS_SDC ?= constraints/rmap_func.sdc
-CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECKS_DESIGN ?= design.json
+CHECKS_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECKS_DESIGN))
 
 # Kit views
 CHECKS_KIT := $(PDK_ROOT)/sky130A/libs.ref
