@@ -10,10 +10,11 @@ what it needs to place, power, clock and time the block, and how to build the
 views. What the ports do, cycle by cycle, is in the Tatoosh-RMAP interface
 document, and how the block works is in the Tatoosh-RMAP specification.
 
-Unless a figure says otherwise, it comes from run r05 (layout of commit
-2ebbf3c, SIGNOFF PASS) and from ``make views`` on that layout. The block is not
-yet signed off as a whole, for the two reasons given in the README, and
-neither of them changes a pin, a clock port or the outline.
+Unless a figure says otherwise, it comes from run r07 (``make signoff`` on a
+clean checkout of commit b9cfb41, SIGNOFF PASS) and from ``make views`` on that
+layout. The base is signed off, and its routed database is the one on which
+both revisions are made. The revisions are not yet signed off, and neither of
+them changes a pin, a clock port or the outline.
 
 Pins
 ----
@@ -30,7 +31,7 @@ The tables below are taken from ``rmap_pins.csv``, which ``make views`` writes
 from the routed DEF with ``flow/handoff_pins.py``. Positions are the pin
 centres along the edge, from the die's west side.
 
-.. table:: South edge, west to east (r05)
+.. table:: South edge, west to east (r07)
 
    =====  ===================================  ====  ==================
    order  pins                                 pins  x (um)
@@ -50,7 +51,7 @@ The objects enter at the middle of the edge, where they are nearest all four
 lanes, and the request bits of layers 0 and 1 (or 4 and 5) leave in the west
 third, those of layers 2 and 3 (or 6 and 7) in the east third.
 
-.. table:: North edge, centre group, west to east (r05)
+.. table:: North edge, centre group, west to east (r07)
 
    ================================================================  ==================
    pins                                                              x (um)
@@ -78,7 +79,7 @@ The supply pins are the ends of the met5 straps, 3.2 um by 3.2 um, at both
 edges (x from 0 to 3.2 um and from 3301.6 to 3304.8 um). The chip's met5
 grid joins the block there, in line with the straps.
 
-.. table:: Supply pins on each of the west and east edges (r05)
+.. table:: Supply pins on each of the west and east edges (r07)
 
    =======  ====  ================================  ==========
    net      pins  centres (y, um)                   layer
@@ -88,15 +89,16 @@ grid joins the block there, in line with the straps.
    =======  ====  ================================  ==========
 
 The drop limit of 3% of 1.8 V per rail is shared between the block and the
-chip, because their drops add. The block's static drop in r05 is 0.49% on
-``VDD`` (8.78 mV) and 0.47% on ``VSS`` (8.54 mV), with 114 mW from the
-sustained workload at tt_025C_1v80, 5 mW charged to each SRAM, and every
-supply pin held at the same ideal potential. We keep 1% (18 mV) per rail for
-the block, about twice the r05 figure, to cover the two revisions and a busier
-workload. The chip may therefore count on 2% (36 mV) per rail from its own
-supply to the block's pins. Since the block's figure assumes equal potential
-at all 126 pins, any spread between the pins along an edge counts in the
-chip's share.
+chip, because their drops add. The block's static drop in r07 is 0.54% on
+``VDD`` (9.70 mV) and 0.51% on ``VSS`` (9.15 mV), with the 112 mW of the
+sustained workload at tt_025C_1v80, which includes 5 mW charged to each SRAM,
+and every supply pin held at the same ideal potential. These figures are
+estimates, because the SRAMs' power comes only from their typical model and
+that charge. We keep 1% (18 mV) per rail for the block, about twice the r07
+figure, to cover the two revisions and a busier workload. The chip may
+therefore count on 2% (36 mV) per rail from its own supply to the block's
+pins. Since the block's figure assumes equal potential at all 126 pins, any
+spread between the pins along an edge counts in the chip's share.
 
 Clocks
 ------
@@ -114,22 +116,27 @@ pin. The figures are the earliest and the latest arrival that
 timing views hold the same delays as their clock tree paths, where they also
 grow with the slew at the pin.
 
-.. table:: Clock insertion delay from the pin, in ns (r05, ``make views``)
+.. table:: Clock insertion delay from the pin, in ns (r07, ``make views``)
 
    =============  =================  =================  ======================
    corner         ``core_clk``       ``ring_clk``       ``core_clk`` with the
                                                         5% derates
    =============  =================  =================  ======================
-   ss_100C_1v60   4.093 to 4.504     1.100 to 1.119     3.888 to 4.729
-   tt_025C_1v80   2.248 to 2.491     0.633 to 0.645     2.136 to 2.616
-   ff_n40C_1v95   1.473 to 1.621     0.430 to 0.440     1.399 to 1.702
+   ss_100C_1v60   4.083 to 4.333     1.512 to 1.575     3.879 to 4.549
+   tt_025C_1v80   2.296 to 2.424     0.858 to 0.897     2.182 to 2.546
+   ff_n40C_1v95   1.527 to 1.620     0.577 to 0.605     1.451 to 1.701
    =============  =================  =================  ======================
 
-The latest ``core_clk`` arrival at every corner is the clock pin of the lane 3
-eta SRAM. At the slow corner the spread is 0.41 ns here, counted over every
-register and SRAM clock pin. The project's own skew check, which measures it
-in its own way, reads 0.389 ns against the specification's 0.30 ns, and that
-miss is listed in the README.
+The latest ``core_clk`` arrival is a register of the lane 0 station at the
+slow and typical corners, and a request output register at the fast corner. At
+the slow corner the spread is 0.25 ns here, counted over every register and
+SRAM clock pin. The project's own skew check, which measures it in its own
+way, reads 0.243 ns at the slow corner and 0.093 ns at the fast corner, within
+the specification's 0.30 ns. Its insertion delays, 4.435 ns and 1.655 ns
+against the specification's 5.0 ns, lie above the table because that check
+drives the clock pin with a sky130_fd_sc_hd__buf_2 instead of an ideal edge.
+The tree itself is described in the Tatoosh-RMAP specification, section Clock
+structure.
 
 The port budgets are set against the mean clock arrival at the block's
 registers, as the hub and the ring expect them:
@@ -223,23 +230,23 @@ every clock gate and bypasses the reset synchronizers. The tester gets 16 ns of
 the 40 ns cycle on each side of ``scan_in`` and ``scan_out``. In functional use
 ``scan_en``, ``scan_mode`` and every ``scan_in`` are held at 0.
 
-.. table:: Scan chains (r05, from the stitching report ``5_2_scan_chains.tsv``)
+.. table:: Scan chains (r07, flops from the stitching report ``5_2_scan_chains.tsv``)
 
    =====  ==========  =====  ================  =================
    chain  clock       flops  ``scan_in`` x     ``scan_out`` x
                              (um, north)       (um, north)
    =====  ==========  =====  ================  =================
-   0      core_clk    762    175.95            692.07
-   1      core_clk    762    701.73            903.21
-   2      core_clk    763    950.13            1100.09
-   3      core_clk    762    1150.23           1456.13
-   4      core_clk    763    1538.93           1717.41
-   5      core_clk    762    1727.07           1946.03
-   6      core_clk    762    1962.59           2323.23
-   7      core_clk    763    2349.91           2483.77
-   8      core_clk    762    2521.95           2628.67
-   9      core_clk    763    2680.65           3128.23
-   10     ring_clk    287    840.65            1555.49
+   0      core_clk    762    176.41            708.17
+   1      core_clk    762    776.71            910.11
+   2      core_clk    763    937.71            1129.07
+   3      core_clk    762    1172.31           1416.11
+   4      core_clk    763    1467.17           1553.65
+   5      core_clk    762    1720.17           1733.05
+   6      core_clk    762    1756.51           1968.11
+   7      core_clk    763    1990.19           2222.03
+   8      core_clk    762    2310.35           2426.73
+   9      core_clk    763    2470.43           3128.23
+   10     ring_clk    287    1139.65           1543.53
    =====  ==========  =====  ================  =================
 
 A full load therefore takes 763 shift cycles, or 30.5 us at 25 MHz. The chains
@@ -268,15 +275,16 @@ layout from ``build/rmap`` and the parasitics of its sign-off run from
 named on the command line::
 
     make views
-    make views RESULTS=build/r05 PARASITICS=build/signoff/r05/parasitics
+    make views RESULTS=build/r07 PARASITICS=build/signoff/r07/parasitics
     make views DESIGN=rmap_displaced RESULTS=build/eco/rmap_displaced
 
 The target refuses parasitics whose sign-off run judged another DEF. None of
 the views is committed. The layout tool runs each session on four threads, and
 its logs, run records and the clock latency reports go to
-``build/views/DESIGN_work/``. A whole run took under three minutes on r05.
+``build/views/DESIGN_work/``. A whole run, read-back included, took two
+minutes on r07.
 
-.. table:: Views of the base (r05)
+.. table:: Views of the base (r07)
 
    ============================  =============================================================
    file                          contents
@@ -299,9 +307,9 @@ its logs, run records and the clock latency reports go to
 The timing views are timed on the parasitics that sign-off extracted at each
 corner, so that they hold the times that were signed off. The SPEF views come
 from the layout tool's own extraction with the same rules files, which reads
-somewhat lower. In r05 the latest ``core_clk`` arrival at the slow corner was
-4.36 ns on the maximum SPEF view and 4.50 ns on sign-off's extraction, so flat
-timing on the SPEF views reads about 3% early.
+somewhat lower. In r07 the latest ``core_clk`` arrival at the slow corner was
+4.23 ns on the maximum SPEF view and 4.33 ns on sign-off's extraction, so flat
+timing on the SPEF views reads about 2.5% early.
 
 Each timing view is written in a session of its own with one corner loaded,
 because with several corners in one session the fast view takes the slow
@@ -334,27 +342,25 @@ when the timer reports anything while reading the SDC or the SPEF files, when
 the SDC leaves a port unconstrained, and when the pin order file differs from
 the one in ``doc/``. ``make views-bad`` runs it on the broken views in
 ``tests/cases/views_bad`` and passes only when every planted fault is named.
-On r05 the read-back passed with all 11 views and all 467 signal and 2 supply
+On r07 the read-back passed with all 11 views and all 467 signal and 2 supply
 ports.
 
 Revisions
 ---------
 
-Two revisions are made as ECOs on the routed database of the base, each on the
-base alone. Both leave the ports, the pins, the clocks and the outline as they
-are, so everything above holds for them, and their views are built with the
-same target. The Tatoosh-RMAP specification, section Revisions, gives their
-function and timing.
+Two revisions are made as ECOs on the routed database of r07, each on the base
+alone, and the Tatoosh-RMAP specification, section Revisions, gives their
+function and timing. ``rmap_displaced`` gives objects of one programmable type
+a second beam-spot half-length in the z widening, and its enable resets to 0,
+so it behaves as the base until it is configured. ``rmap_eta_flag`` adds a
+sticky ``STATUS`` bit, set by every accepted object whose eta lies outside the
+eta table. Their registers are in the interface document, section Revisions.
 
-``rmap_displaced`` gives objects of one programmable type a second beam-spot
-half-length in the z widening. The type code and its enable are in
-``DV_CONTROL`` (0x08), and the half-length is ``BEAM_HALF_DV`` (0x13) in each
-lane. The enable resets to 0, so the revision behaves as the base until it is
-configured.
+Both keep the ports, the pins, the clock ports and the outline of the base,
+and the clock tree stays frozen. Their new flops join the existing scan chains
+and clock leaves, so the chain lengths, the drop and the clock figures above
+are those of the base and will be measured again for each revision.
 
-``rmap_eta_flag`` adds the sticky bit ``STATUS[2]`` (``ETA_RANGE``), which
-every accepted object whose eta lies outside the eta table sets, and which a
-``STATUS`` read clears like the other sticky bits. Requests do not change.
-
-The views of the revisions have not been built yet, because their routed
-databases are not ready.
+The revisions' own views do not exist yet. Neither revision has been signed
+off on the base of r07, and their views will be built with the same target
+once they are.
