@@ -288,7 +288,7 @@ sram-path: $(RESULTS)/final.def
 # Hand-off views
 # make views builds the views of one routed design and reads each back:
 #   make views                 the base, from build/rmap into build/views/rmap
-#   make views RESULTS=build/r05 PARASITICS=build/signoff/r05/parasitics
+#   make views RESULTS=build/rmap PARASITICS=build/signoff/rmap/parasitics
 #   make views DESIGN=rmap_eta_flag RESULTS=build/eco/rmap_eta_flag
 # The results folder is read, never written, and is no prerequisite, so that
 # the views never start the layout flow. A stamp of its final files decides
