@@ -30,15 +30,13 @@ def patched(sources, patch, folder):
     """Copies of the sources with a patch applied, under folder."""
     if folder.exists():
         shutil.rmtree(folder)
+    # Every source goes to rtl/ under the folder, as the patches name them, so
+    # that a revision's patched copy of the RTL takes the same patch.
     copies = []
     for source in sources:
-        relative = Path(source)
-        if relative.is_absolute():
-            try:
-                relative = relative.relative_to(Path.cwd())
-            except ValueError:
-                raise CheckError(f"{source} is outside the project, so a patch cannot name it")
-        copy = folder / relative
+        copy = folder / "rtl" / Path(source).name
+        if copy.exists():
+            raise CheckError(f"two sources named {copy.name}")
         copy.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(source, copy)
         copies.append(copy.resolve())
