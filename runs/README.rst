@@ -107,3 +107,13 @@ routing 370.
      - 0
      - 42,171
      - 448,501
+   * - `r08 <r08_eta_flag.rst>`_
+     - 5ee4022
+     - revision rmap_eta_flag: ECO on r07, GDS, SIGNOFF PASS
+     - +0.223
+     - 0
+     - +0.108
+     - not run (ECO)
+     - 0
+     - 42,232
+     - 448,952
