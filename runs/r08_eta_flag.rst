@@ -40,6 +40,12 @@ fill_added, _removed      976,   fill is taken out in a window around each new
                                  apart and not in the limit
 ========================  =====  ====================================================
 
+The goal ``eco_instances`` (``cells_added + cells_moved``, at most 250) was
+added to ``signoff/rmap_eta_flag.toml`` after this run. A later run of the
+frozen and goals checks alone on the same layout (``--only frozen,goals``)
+gave ``pass eco_instances 66 (at most 250)``; the other goals need the figures
+of a whole run, which that partial run does not measure.
+
 The sign-off's frozen check gave the same counts (62 added, 1 removed, 3
 resized, 4 moved, 389 nets routed again) and found no change to the ports, pin
 shapes, pin order, outline or clock tree, the three new flops being the only

@@ -120,3 +120,9 @@ reason = "the scan chains are stitched after placement; functional mode holds bo
 [power]
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# the requirements' bound on an ECO: at most 250 instances added or moved
+[[goal]]
+figure = "eco_instances"
+value = "cells_added + cells_moved"
+max = 250
