@@ -15,8 +15,11 @@ ECO_SRAM_LEF ?= $(BASE)/views/$(SRAM_MASTER).lef
 # when the added and moved cells pass ECO_LIMIT.
 ECO_FILL_WINDOW ?= 10
 ECO_LIMIT ?= 250
-export ECO_FILL_WINDOW ECO_LIMIT
-ECO_LAYOUT_SETTINGS := $(ECO_SETTINGS) ECO_FILL_WINDOW ECO_LIMIT ANTENNA_DIODE ANTENNA_MARGIN
+# New cells are sized so that drive resistance times estimated load stays
+# within ECO_SIZE_SLEW ns, below the 0.75 ns limit less the repair's margin.
+ECO_SIZE_SLEW ?= 0.5
+export ECO_FILL_WINDOW ECO_LIMIT ECO_SIZE_SLEW
+ECO_LAYOUT_SETTINGS := $(ECO_SETTINGS) ECO_FILL_WINDOW ECO_LIMIT ECO_SIZE_SLEW ANTENNA_DIODE ANTENNA_MARGIN
 
 .PHONY: eco-patch eco-layout eco-equivalence
 .PRECIOUS: $(ECO_BUILD)/%/patch.tcl $(ECO_BUILD)/%/eco.stamp $(ECO_BUILD)/%/final.odb $(ECO_BUILD)/%/final.def \
@@ -67,11 +70,15 @@ eco-equivalence-%: $(ECO_BUILD)/%/final.v $(ECO_BUILD)/%/design.json
 	    EQ_RTL="$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	    $(ECO_BUILD)/$*/design.json)"
 
-# The patch on a small case, and on a routed netlist that no longer matches
-# its base synthesis, which it must refuse
+# The patch on two small cases, and on a routed netlist that no longer
+# matches its base synthesis, which it must refuse. In the second case a
+# select goes in front of a buffered register net, and one ahead of a
+# register input under a rare address decode.
 ECO_CASE_DIR ?= $(ECO_BUILD)/cases
 ECO_CASE = python3 flow/eco_patch.py --base-synth tests/cases/eco_base.v --new-synth tests/cases/eco_changed.v \
     --liberty $(SLOW_LIB)
+ECO_SELECT_CASE = python3 flow/eco_patch.py --base-synth tests/cases/eco_select_base.v \
+    --new-synth tests/cases/eco_select_changed.v --liberty $(SLOW_LIB)
 
 .PHONY: check-eco-patch check-eco-patch-bad
 check-eco-patch:
@@ -80,6 +87,12 @@ check-eco-patch:
 	    --report $(ECO_CASE_DIR)/patch.rpt > $(ECO_CASE_DIR)/patch.log
 	grep -q '^cells added 3, removed 2,' $(ECO_CASE_DIR)/patch.rpt
 	grep -q '^eco_connect {r2$$_DFF_P_} D' $(ECO_CASE_DIR)/patch.tcl
+	$(ECO_SELECT_CASE) --routed tests/cases/eco_select_routed.v --patch $(ECO_CASE_DIR)/select.tcl \
+	    --report $(ECO_CASE_DIR)/select.rpt > $(ECO_CASE_DIR)/select.log
+	grep -q '^1 rare selects near the new registers' $(ECO_CASE_DIR)/select.rpt
+	grep -q '^cells added 7, removed 0,.* selects 2,' $(ECO_CASE_DIR)/select.rpt
+	grep -q '^eco_connect load_slew1 A ' $(ECO_CASE_DIR)/select.tcl
+	grep -q '^eco_connect {r$$_DFF_P_} D ' $(ECO_CASE_DIR)/select.tcl
 
 check-eco-patch-bad:
 	@mkdir -p $(ECO_CASE_DIR)

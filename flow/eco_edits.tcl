@@ -237,6 +237,63 @@ proc eco_place_new {names margin} {
     }
 }
 
+# Sizes of the new cells
+# A new cell takes the weakest size of its kind whose drive resistance times
+# the load of its net, estimated from the first places, stays within TARGET
+# (ns). The patch takes its sizes from the new synthesis, which knew nothing
+# of the distances in the layout, so repair would otherwise buffer most long
+# new nets. A second pass sees the larger inputs of the cells driven.
+proc eco_size_new {names target} {
+    set resized {}
+    for {set pass 0} {$pass < 2} {incr pass} {
+        estimate_parasitics -placement
+        foreach name $names {
+            set inst [eco_inst $name]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*)_\d+$} $master -> kind]} {
+                continue
+            }
+            set output ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set output [[$iterm getMTerm] getName]
+                    set load [get_property [get_nets -of_objects [get_pins $name/$output]] capacitance]
+                }
+            }
+            if {$output eq ""} {
+                continue
+            }
+            set pins [lsort [lmap mterm [[$inst getMaster] getMTerms] {$mterm getName}]]
+            # Each corner's library has the cell, and the slowest drive counts.
+            set sizes {}
+            foreach cell [lsort -unique [lmap cell [get_lib_cells ${kind}_*] {get_name $cell}]] {
+                set other [[ord::get_db] findMaster $cell]
+                if {$other eq "NULL" || [get_property [lindex [get_lib_cells $cell] 0] dont_use]
+                        || [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} {
+                    continue
+                }
+                set resistance [tcl::mathfunc::max {*}[lmap pin [get_lib_pins $cell/$output] {
+                    get_property $pin drive_resistance
+                }]]
+                lappend sizes [list $resistance $cell]
+            }
+            set chosen ""
+            foreach entry [lsort -real -decreasing -index 0 $sizes] {
+                lassign $entry resistance cell
+                set chosen $cell
+                if {$resistance * $load <= $target} {
+                    break
+                }
+            }
+            if {$chosen ne "" && $chosen ne $master} {
+                replace_cell $name $chosen
+                dict set resized $name 1
+            }
+        }
+    }
+    return [dict size $resized]
+}
+
 # Fill cells within a window round each new cell make way, so that the cell
 # can be legalized beside its neighbours. Returns the count removed.
 proc eco_clear_fill {names half_width rows} {

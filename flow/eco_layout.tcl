@@ -43,9 +43,10 @@ proc report_extracted {} {
 
 # Patch
 # The patch connects the changed logic and sweeps the gates left without a
-# load. New cells start beside what they connect to, the fill round them makes
-# way, and they are legalized with every other cell held. The new flip-flops
-# then join a clock leaf and a scan chain by place.
+# load. New cells start beside what they connect to and are sized for the
+# wires they will drive, the fill round them makes way, and they are
+# legalized with every other cell held. The new flip-flops then join a clock
+# leaf and a scan chain by place.
 begin_edits
 source $::env(ECO_PATCH)
 puts "eco: [llength $::eco_new] cells new, [dict size $::eco_flops] of them flip-flops"
@@ -58,6 +59,7 @@ foreach name [lsort -unique $::eco_old_nets] {
 
 set window [expr {round($::env(ECO_FILL_WINDOW) * $units)}]
 eco_place_new $::eco_new $window
+puts "eco: [eco_size_new $::eco_new $::env(ECO_SIZE_SLEW)] new cells take another size for their wires"
 set fill_cleared [eco_place_legal $window $window 1]
 puts "eco: $fill_cleared fill cells make way"
 eco_connect_clocks

@@ -441,18 +441,38 @@ class Stimulus:
     """Random values of every leaf, the same for the same leaf in any netlist.
 
     A vector holds one block of patterns for each of the odds in ODDS, the
-    chance that a bit is 1, so that wide AND and OR terms and address decodes
-    come true too. A decode of an 8-bit address, a 3-bit lane and two controls
-    comes true about 40 times in the 131,072 patterns."""
+    chance that a bit is 1, so that wide AND and OR terms come true too. A
+    decode of an 8-bit address, a 3-bit lane and two controls still comes true
+    only about 40 times in those 131,072 patterns, so each entry of FOCUS adds
+    a block of its own: a group of leaves (an address field, a lane and the
+    enables, say) takes one of the group's rows in half of the block's
+    patterns and a row with one bit flipped in the other half, while every
+    other leaf is drawn as in the plain blocks."""
 
     BLOCK = 16384
     ODDS = (2, 2, 4, -4, 8, -8, 16, -16)
+    FOCUS_BLOCK = 1024
 
-    def __init__(self, seed):
+    def __init__(self, seed, focus=()):
         self.seed = seed
-        self.width = self.BLOCK * len(self.ODDS)
+        self.focus = [(tuple(keys), [tuple(row) for row in rows]) for keys, rows in focus]
+        self.width = self.BLOCK * len(self.ODDS) + self.FOCUS_BLOCK * len(self.focus)
         self.mask = (1 << self.width) - 1
         self.cache = {}
+        self.focus_bits = [self._focus_bits(index, keys, rows) for index, (keys, rows) in enumerate(self.focus)]
+
+    def _focus_bits(self, index, keys, rows):
+        draw = random.Random(f"{self.seed}:focus:{index}")
+        bits = dict.fromkeys(keys, 0)
+        for pattern in range(self.FOCUS_BLOCK):
+            row = list(draw.choice(rows))
+            if pattern % 2:
+                flip = draw.randrange(len(keys))
+                row[flip] ^= 1
+            for key, bit in zip(keys, row):
+                if bit:
+                    bits[key] |= 1 << pattern
+        return bits
 
     def leaf(self, key):
         if key not in self.cache:
@@ -464,6 +484,9 @@ class Stimulus:
                 for _ in range(abs(odds).bit_length() - 2):
                     block = block & draw(self.BLOCK) if odds > 0 else block | draw(self.BLOCK)
                 value = (value << self.BLOCK) | block
+            for bits in self.focus_bits:
+                block = bits[key] if key in bits else draw(self.FOCUS_BLOCK)
+                value = (value << self.FOCUS_BLOCK) | block
             self.cache[key] = value
         return self.cache[key]
 
@@ -489,6 +512,9 @@ def simulate(netlist, stimulus, preset=None):
         values[net] = result
         return result
 
+    for port, direction in netlist.ports.items():
+        if direction == "input":
+            value(port)
     for name, (master, pins) in netlist.instances.items():
         cell = netlist.library.cell(master)
         if cell.kind == "leaf":
@@ -550,6 +576,77 @@ def supports(netlist, leaves):
             if cell.kind == "leaf" and cell.direction(pin) == "output":
                 mask(net)
     return masks
+
+
+def leaf_key(netlist, net):
+    """The stimulus key of a net that a leaf, a port or nothing drives, or None behind logic."""
+    driver = netlist.drivers.get(net)
+    if driver is None:
+        return f"undriven:{net}"
+    if driver[0] == "<port>":
+        return f"port:{driver[1]}"
+    if netlist.kind(driver[0]) == "logic":
+        return None
+    return f"leaf:{stem(driver[0])}:{driver[1]}"
+
+
+def cone_keys(netlist, net, limit):
+    """The stimulus keys of the leaves under NET, or None past LIMIT of them."""
+    keys, seen, work = set(), set(), [net]
+    while work:
+        net = work.pop()
+        if net in seen or net in CONSTANT_NETS.values():
+            continue
+        seen.add(net)
+        key = leaf_key(netlist, net)
+        if key is not None:
+            keys.add(key)
+            if len(keys) > limit:
+                return None
+            continue
+        name = netlist.drivers[net][0]
+        cell = netlist.cell(name)
+        work += [other for pin, other in netlist.instances[name][1].items() if cell.direction(pin) == "input"]
+    return keys
+
+
+def evaluate(netlist, net, leaf_value, mask, memo):
+    """Value of NET through its own cone, with LEAF_VALUE(key) for each leaf under it.
+
+    Nets in MEMO keep the values given there. Without LEAF_VALUE the cone must
+    stop at those nets, and the result is None where it reaches a leaf."""
+    if net in memo:
+        return memo[net]
+    if net == CONSTANT_NETS["0"]:
+        return 0
+    if net == CONSTANT_NETS["1"]:
+        return mask
+    key = leaf_key(netlist, net)
+    if key is not None:
+        memo[net] = leaf_value(key) if leaf_value else None
+        return memo[net]
+    name, output = netlist.drivers[net]
+    pins = netlist.instances[name][1]
+    arguments, function = netlist.cell(name).evaluate[output]
+    values = [evaluate(netlist, pins.get(argument, CONSTANT_NETS["0"]), leaf_value, mask, memo)
+              for argument in arguments]
+    memo[net] = None if None in values else function(mask, *values)
+    return memo[net]
+
+
+def enumeration(keys):
+    """Values that take every leaf in KEYS through all its combinations, one pattern each."""
+    count = 1 << len(keys)
+    values = {}
+    for index, key in enumerate(keys):
+        run = 1 << index
+        value = ((1 << run) - 1) << run
+        width = 2 * run
+        while width < count:
+            value |= value << width
+            width *= 2
+        values[key] = value
+    return values, (1 << count) - 1
 
 
 def value_of(values, netlist, stimulus, net):

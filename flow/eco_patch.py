@@ -2,12 +2,14 @@
 """Functional patch of the routed rmap from the synthesis of a changed RTL, written as Tcl for flow/eco_layout.tcl."""
 
 import argparse
+import itertools
+import random
 import re
 import sys
 from collections import defaultdict
 
-from eco_netlist import (CONSTANT_NETS, Leaves, Library, Netlist, Stimulus, read_locations, simulate, stem,
-                         supports, value_of)
+from eco_netlist import (CONSTANT_NETS, Leaves, Library, Netlist, Stimulus, cone_keys, enumeration, evaluate,
+                         read_locations, simulate, stem, supports, value_of)
 
 sys.setrecursionlimit(20000)
 
@@ -15,6 +17,21 @@ FLOP = re.compile(r"__s?e?df")
 
 # Fewest 1s, and fewest 0s, in a draw for a net to be found by its value
 RARE = 64
+
+# A select near the new registers that comes true (or false) in fewer than
+# 1 in FOCUS_ODDS plain patterns gets a block of the stimulus of its own, with
+# every combination of its leaves that makes it so, when it has at most
+# FOCUS_LEAVES leaves. FOCUS_ROWS of those combinations are drawn at most.
+FOCUS_ODDS = 128
+FOCUS_LEAVES = 18
+FOCUS_ROWS = 64
+
+# A gate match takes the inputs of the gate that it replaces, or nets at hand
+# up to MATCH_DEPTH gates deeper, MATCH_INPUTS of them at most. It never picks
+# clock or delay cells, probes, power-gating cells or tri-state drivers.
+MATCH_DEPTH = 3
+MATCH_INPUTS = 5
+GATE_EXCLUDED = re.compile(r"__(clk|dly|probe|lpflow|einv|ebuf|macro)")
 
 
 def arguments():
@@ -104,6 +121,74 @@ def endpoint_values(netlist, values, stimulus, skipped=frozenset(), scan_ports="
     return points
 
 
+def focus_groups(new, values, stimulus, added, report):
+    """Leaves and values under which the rare selects near the new registers come true.
+
+    Those are the selects of the gates that read a new register, such as the
+    address decode of a read-back multiplexer, and the rare nets in the cones
+    of the new registers' inputs, such as their write decodes. Each one is
+    enumerated over its own leaves."""
+    nets = set()
+    outputs = set()
+    for name in added:
+        instance = new.leaf_stems[name]
+        cell = new.cell(instance)
+        for pin, net in new.instances[instance][1].items():
+            if cell.direction(pin) == "output":
+                outputs.add(net)
+            elif pin not in cell.clock_pins:
+                nets |= logic_cone(new, net)
+    for net in outputs:
+        for load, pin in new.loads.get(net, []):
+            if load == "<port>" or new.kind(load) != "logic":
+                continue
+            pins = new.instances[load][1]
+            nets |= {pins[select] for select in gating_pins(new.cell(load), pin) if select in pins}
+
+    groups = {}
+    skipped = 0
+    for net in sorted(nets):
+        value = values.get(net)
+        if value is None:
+            continue
+        ones = value.bit_count()
+        if min(ones, stimulus.width - ones) * FOCUS_ODDS >= stimulus.width:
+            continue
+        keys = cone_keys(new, net, FOCUS_LEAVES)
+        if not keys:
+            skipped += keys is None
+            continue
+        keys = sorted(keys)
+        leaf_values, mask = enumeration(keys)
+        result = evaluate(new, net, leaf_values.__getitem__, mask, {})
+        if 2 * ones > stimulus.width:
+            result = ~result & mask
+        patterns = [pattern for pattern in range(mask.bit_length()) if (result >> pattern) & 1]
+        if not patterns:
+            continue
+        if len(patterns) > FOCUS_ROWS:
+            patterns = random.Random(net).sample(patterns, FOCUS_ROWS)
+        rows = tuple(sorted(tuple((pattern >> index) & 1 for index in range(len(keys))) for pattern in patterns))
+        groups.setdefault((tuple(keys), rows), net)
+    report.say(f"{len(groups)} rare selects near the new registers get patterns of their own"
+               + (f", {skipped} more have too many leaves" if skipped else ""))
+    return [(keys, list(rows)) for keys, rows in groups]
+
+
+def logic_cone(netlist, net):
+    """The nets that logic drives in the cone of NET, NET included."""
+    nets, work = set(), [net]
+    while work:
+        net = work.pop()
+        driver = netlist.drivers.get(net)
+        if net in nets or driver is None or driver[0] == "<port>" or netlist.kind(driver[0]) != "logic":
+            continue
+        nets.add(net)
+        cell = netlist.cell(driver[0])
+        work += [other for pin, other in netlist.instances[driver[0]][1].items() if cell.direction(pin) == "input"]
+    return nets
+
+
 def main():
     options = arguments()
     report = Report()
@@ -118,8 +203,13 @@ def main():
 
     # Every netlist is simulated from the same random values of the registers,
     # SRAM outputs and ports, which keep their names in all three, and is judged
-    # at the inputs of registers, clock gates, SRAMs and output ports.
-    stimulus = Stimulus(1)
+    # at the inputs of registers, clock gates, SRAMs and output ports. A first
+    # draw finds the rare selects near the new registers, which then get
+    # patterns of their own.
+    added = sorted(name for name in new.leaf_stems if name not in routed.leaf_stems)
+    plain = Stimulus(1)
+    focus = focus_groups(new, simulate(new, plain), plain, added, report)
+    stimulus = Stimulus(1, focus)
     base_values = simulate(base, stimulus)
     new_values = simulate(new, stimulus)
     routed_values = simulate(routed, stimulus)
@@ -158,7 +248,6 @@ def main():
     report.say(f"base and routed netlist agree on {len(base_points)} endpoints")
 
     # Registers added, removed or of another kind
-    added = sorted(name for name in new.leaf_stems if name not in routed.leaf_stems)
     removed = sorted(name for name in base.leaf_stems if name not in new.leaf_stems)
     replaced = []
     for name in new.leaf_stems:
@@ -219,7 +308,7 @@ def main():
 
     # Values with the new registers at 0, under which a net that only puts a
     # select in front of an existing one equals it
-    quiet = Stimulus(1)
+    quiet = Stimulus(1, focus)
     for name in added:
         master, pins = new.instances[new.leaf_stems[name]]
         for pin in new.cell(new.leaf_stems[name]).outputs():
@@ -245,22 +334,37 @@ def main():
                            if new.cell(new.leaf_stems[name]).direction(pin) == "output"}
     patch.new_supports = new_supports
     patch.new_leaves = new_leaves
+    patch.register_keys = {f"leaf:{name}:{pin}": net for name in added
+                           for pin, net in new.instances[new.leaf_stems[name]][1].items()
+                           if new.cell(new.leaf_stems[name]).direction(pin) == "output"}
     for name in added:
         patch.add_flop(new.leaf_stems[name], new.instances[new.leaf_stems[name]][0], roots[name])
     for name in replaced:
         patch.replace_flop(routed.leaf_stems[name], new.instances[new.leaf_stems[name]][0])
-    # Inputs are mended in three ways, the cheapest first: existing nets hand
-    # their loads to new nets that only add a select, an input keeps its net
-    # behind a select, or it takes the new synthesis's cone.
+
+    # The inputs of the new registers take the new synthesis's cones, with
+    # existing nets reused by value, so that their decodes are there for the
+    # selects below.
     patch.refresh()
-    patch.substitute(changed, expected, quiet_values, report)
+    for target, (owner, pin) in changed:
+        if owner in added:
+            name = new.leaf_stems[owner]
+            patch.drive(name, pin, new.instances[name][1][pin], patch.anchor_of(name))
+    report.say(f"inputs of the new registers: {len(patch.cells_added)} cells added so far")
+
+    # The other inputs are mended in three ways, the cheapest first: existing
+    # nets hand their loads to new nets that only add a select, an input keeps
+    # its net behind a select, or it takes the new synthesis's cone.
+    patch.refresh()
+    patch.select_sources(changed, expected, quiet_values, report)
     wrong = patch.wrong(expected, options.scan_ports)
-    report.say(f"{len(wrong)} inputs take the new synthesis's cone")
+    report.say(f"{len(wrong)} inputs still change")
     groups = defaultdict(int)
     for owner, pin in wrong:
         groups[re.sub(r"\\\[\d+\\\]", "[*]", owner) + "/" + re.sub(r"\[\d+\]", "[*]", pin)] += 1
     for group, count in sorted(groups.items()):
         report.say(f"  {count:5d} {group}")
+    copied = 0
     for target, (owner, pin) in changed:
         if (target, pin) not in wrong:
             continue
@@ -269,10 +373,12 @@ def main():
             continue
         name = routed.leaf_stems.get(target) or new.leaf_stems[target]
         net = new.instances[new.leaf_stems[owner]][1][pin]
-        if name not in routed.instances or not patch.rectify(name, pin, net):
-            patch.drive(name, pin, net, patch.anchor_of(name))
-    report.say(f"{patch.rectified} inputs keep their old net behind a select, "
-               f"{len(patch.cells_added)} cells added so far")
+        if name in routed.instances and (patch.select_input(name, pin, net) or patch.rectify(name, pin, net)):
+            continue
+        patch.drive(name, pin, net, patch.anchor_of(name))
+        copied += 1
+    report.say(f"{patch.rectified} inputs keep their old net behind a select, {copied} take the new "
+               f"synthesis's cone, {len(patch.cells_added)} cells added so far")
     for name in removed:
         patch.remove_flop(routed.leaf_stems[name])
     patch.sweep()
@@ -282,7 +388,7 @@ def main():
     # then an exact copy of it down to the registers, and the values are drawn
     # again. The equivalence check proves the routed result afterwards.
     for seed in (2, 3, 4, 5, 6):
-        check = Stimulus(seed)
+        check = Stimulus(seed, focus)
         patched = patch.result()
         patched_points = endpoint_values(patched, simulate(patched, check), check, scan_pin_filter(patched),
                                          options.scan_ports)
@@ -355,6 +461,17 @@ class Patch:
         self.tainted = set()
         self.exact_memo = {}
         self.rectified = 0
+        self.selects = 0
+        self.register_keys = {}
+        self.library = routed.library
+        self.gates = None
+        self.fresh = defaultdict(list)
+        self.fresh_supports = {}
+        self.matched = 0
+        self.new_by_value = defaultdict(list)
+        for net, value in new_values.items():
+            if net in new.drivers:
+                self.new_by_value[value].append(net)
         self.excluded = routed.clock_nets() | {port for port, kind in routed.ports.items() if kind == "output"}
 
     def refresh(self):
@@ -454,79 +571,213 @@ class Patch:
                     work += [load for load, _ in self.current.loads.get(net, [])]
         return nets
 
-    def substitute(self, changed, expected, quiet_values, report):
+    def levels(self):
+        """Gates between each net of the patched netlist and the leaves."""
+        levels = {}
+        netlist = self.current
+        for name in netlist.order():
+            master, pins = netlist.instances[name]
+            cell = netlist.cell(name)
+            level = 1 + max([levels.get(net, 0) for pin, net in pins.items() if cell.direction(pin) == "input"],
+                            default=0)
+            for pin, net in pins.items():
+                if cell.direction(pin) == "output":
+                    levels[net] = level
+        return levels
+
+    def select_sources(self, changed, expected, quiet_values, report):
         """Hands the loads of existing nets to new nets that equal them while the new
-        registers are 0, in rounds of growing cost, keeping each load whose inputs
-        all come out right."""
+        registers are 0. A new net is a select in front of the existing one where it
+        is one, else a copy of the new synthesis's gates, up to a cost that grows in
+        rounds. Existing nets of one value and leaves (a net and its buffered copies)
+        are taken together, and those nearest the registers go first, so a change is
+        mended where it enters the logic and the gates behind it stay. A load is kept
+        only where every input that it reaches comes out right."""
         sources = set()
-        work = [self.new.instances[self.new.leaf_stems[owner]][1][pin] if owner != "<port>" else pin
-                for target, (owner, pin) in changed]
-        while work:
-            net = work.pop()
-            if net in sources:
-                continue
-            sources.add(net)
-            gate = self.new.drivers.get(net)
-            if gate and gate[0] != "<port>" and self.new.kind(gate[0]) == "logic":
-                master, pins = self.new.instances[gate[0]]
-                work += [other for pin, other in pins.items() if self.new.cell(gate[0]).direction(pin) == "input"]
-
+        for target, (owner, pin) in changed:
+            sources |= logic_cone(self.new, self.new.instances[self.new.leaf_stems[owner]][1][pin]
+                                  if owner != "<port>" else pin)
+        tried = set()
         for limit in (1, 4, 16, 64):
-            wrong = self.wrong(expected, "")
-            if not wrong:
-                break
-            memo = {}
-            candidates = []
-            for net in sources:
-                value = self.new_values.get(net)
-                quiet = quiet_values.get(net)
-                if value is None or value in self.by_value or quiet is None or not self.matchable(net, quiet):
-                    continue
-                if quiet in self.by_value:
-                    cost = self.cost(net, memo)
-                    if cost <= limit:
-                        candidates.append((cost, net))
-            reach_memo = {}
-            trial = {}
-            for cost, source in sorted(candidates):
-                support = self.new_supports.get(source, 0) & ~self.new_leaves
-                for existing in self.by_value[quiet_values[source]]:
-                    if self.supports.get(existing) != support:
+            while True:
+                wrong = self.wrong(expected, "")
+                if not wrong:
+                    return
+                memo = {}
+                offers = {}
+                for source in sorted(sources):
+                    value = self.new_values.get(source)
+                    quiet = quiet_values.get(source)
+                    if value is None or quiet is None or value == quiet or quiet not in self.by_value \
+                            or not self.matchable(source, quiet):
                         continue
-                    for load, pin in self.current.loads.get(existing, []):
-                        if (load, pin) in trial or load == "<port>":
-                            continue
-                        reached = self.reach(load, pin, reach_memo)
-                        if reached and reached <= wrong:
-                            trial[(load, pin)] = source
-            if not trial:
-                continue
+                    support = self.new_supports.get(source, 0) & ~self.new_leaves
+                    members = [net for net in self.by_value[quiet] if self.supports.get(net) == support]
+                    key = (quiet, support)
+                    if not members or (key, source) in tried:
+                        continue
+                    plan = self.select_plan(source, quiet, memo)
+                    cost = plan[0] if plan else self.cost(source, memo)
+                    if cost <= limit and (key not in offers or cost < offers[key][0]):
+                        offers[key] = (cost, source, plan, members)
+                if not offers:
+                    break
 
-            # Keep the loads whose inputs all come out right with the new nets.
+                # Loads that reach only changed inputs, at the lowest level offered
+                levels = self.levels()
+                reach_memo = {}
+                trial = {}
+                lowest = None
+                for key, (cost, source, plan, members) in offers.items():
+                    level = min(levels.get(net, 0) for net in members)
+                    loads = [(load, pin) for net in members for load, pin in self.current.loads.get(net, [])
+                             if load != "<port>" and self.reach(load, pin, reach_memo)
+                             and self.reach(load, pin, reach_memo) <= wrong]
+                    if not loads or (lowest is not None and level > lowest):
+                        continue
+                    if lowest is None or level < lowest:
+                        lowest = level
+                        trial = {}
+                    for load in loads:
+                        trial[load] = key
+                if not trial:
+                    tried |= {(key, offer[1]) for key, offer in offers.items()}
+                    continue
+                offered = {trial[load] for load in trial}
+                trial, right = self.keep_right(trial, offers, wrong, expected, reach_memo)
+                if not trial:
+                    tried |= {(key, offers[key][1]) for key in offered}
+                    continue
+
+                # A buffer that is handed over keeps its own loads.
+                moved = {load for load, _ in trial}
+                for (load, pin) in list(trial):
+                    net = self.current.instances[load][1][pin]
+                    while net in offers[trial[(load, pin)]][3]:
+                        driver = self.current.drivers.get(net, ("<port>",))[0]
+                        if driver in moved:
+                            del trial[(load, pin)]
+                            break
+                        if driver == "<port>" or self.current.kind(driver) != "logic":
+                            break
+                        inputs = [other for other_pin, other in self.current.instances[driver][1].items()
+                                  if self.current.cell(driver).direction(other_pin) == "input"]
+                        if len(inputs) != 1:
+                            break
+                        net = inputs[0]
+
+                # The new nets are built first, from nets that the handed loads do not feed.
+                self.tainted = self.fanout({load for load, _ in trial})
+                built = {}
+                for load, key in sorted(trial.items()):
+                    if key not in built:
+                        cost, source, plan, members = offers[key]
+                        anchor = self.location(load[0]) if load[0] in self.routed.instances else None
+                        root = min(members, key=lambda net: (levels.get(net, 0), net))
+                        built[key] = self.build_select(root, plan, anchor) if plan else self.realize(source, anchor)
+                self.tainted = set()
+                for (load, pin), key in sorted(trial.items()):
+                    self.command("eco_connect", load, pin, built[key])
+                    self.connect(load, pin, built[key])
+                    self.rewired += 1
+                selects = sum(1 for key in built if offers[key][2])
+                report.say(f"sources at level {lowest}, up to {limit} gates: {len(built)} nets ({selects} by a "
+                           f"select) take {len(trial)} loads, {len(right)} of {len(wrong)} changed inputs mended, "
+                           f"{len(self.cells_added)} cells added so far")
+                self.refresh()
+
+    def keep_right(self, trial, offers, wrong, expected, reach_memo):
+        """The loads of TRIAL that may take their new nets, found by simulating the hand-over
+        and dropping each load that reaches an input that is still wrong, until none does."""
+        while trial:
             scratch = {name: (master, dict(pins)) for name, (master, pins) in self.instances.items()}
             preset = {}
-            for (load, pin), source in trial.items():
+            for (load, pin), key in trial.items():
+                source = offers[key][1]
                 scratch[load][1][pin] = f"<new {source}>"
                 preset[f"<new {source}>"] = self.new_values[source]
             netlist = self.result(scratch)
             values = simulate(netlist, self.stimulus, preset)
             points = endpoint_values(netlist, values, self.stimulus, self.skipped)
             right = {key for key in wrong if points.get(key) == expected[key]}
-            kept = [(load, pin, source) for (load, pin), source in sorted(trial.items())
-                    if self.reach(load, pin, reach_memo) <= right]
+            kept = {load: key for load, key in trial.items() if self.reach(*load, reach_memo) <= right}
+            if len(kept) == len(trial):
+                return trial, right
+            trial = kept
+        return {}, set()
 
-            # The new nets are built first, from nets that the handed loads do not feed.
-            self.tainted = self.fanout({load for load, _, _ in kept})
-            nets = {(load, pin): self.realize(source, self.location(load) if load in self.routed.instances else None)
-                    for load, pin, source in kept}
-            self.tainted = set()
-            for (load, pin), net in nets.items():
-                self.command("eco_connect", load, pin, net)
-                self.connect(load, pin, net)
-                self.rewired += 1
-            report.say(f"substitution up to {limit} gates: {len(trial)} loads tried, {len(kept)} kept, "
-                       f"{len(right)} of {len(wrong)} wrong inputs mended, {len(self.cells_added)} cells added so far")
-            self.refresh()
+    # selects
+
+    def select_plan(self, source, present, memo):
+        """A select that gives the new synthesis's net SOURCE from a net of value PRESENT:
+        SOURCE is a new register's value where some net of the new synthesis (the
+        select) is 1 and PRESENT elsewhere. The select is the condition under which
+        SOURCE depends on the register, found by simulating the cone of SOURCE with
+        the register at 0 and at 1. Returns the cost, the select, the register's net
+        and whether the select is inverted, or None."""
+        target = self.new_values.get(source)
+        if target is None:
+            return None
+        mask = self.stimulus.mask
+        support = self.new_supports.get(source, 0)
+        best = None
+        for key, register in sorted(self.register_keys.items()):
+            if not support & self.leaves.bit(key):
+                continue
+            differences = []
+            for forced in (0, mask):
+                differences.append(evaluate(self.new, source, lambda leaf: forced if leaf == key
+                                            else self.stimulus.leaf(leaf), mask, {}))
+            select = differences[0] ^ differences[1]
+            value = self.new_values[register]
+            if not select or (select & value) | (~select & present) != target:
+                continue
+            for inverted, wanted in ((False, select), (True, ~select & mask)):
+                for net in self.new_by_value.get(wanted, []):
+                    if net == register or self.new_supports.get(net, 0) & ~support \
+                            or not self.matchable(net, wanted):
+                        continue
+                    cost = 1 + self.cost(net, memo) + self.cost(register, memo)
+                    if best is None or cost < best[0]:
+                        best = (cost, net, register, inverted)
+        return best
+
+    def build_select(self, present, plan, anchor):
+        """A multiplexer between the net PRESENT and a new register, as planned by select_plan."""
+        cost, select, register, inverted = plan
+        condition = self.realize(select, anchor)
+        value = self.realize(register, anchor)
+        output = self.next_name("net")
+        cell = self.next_name("cell")
+        master = "sky130_fd_sc_hd__mux2_1"
+        pins = {"A0": value, "A1": present, "S": condition, "X": output} if inverted \
+            else {"A0": present, "A1": value, "S": condition, "X": output}
+        self.nets_added.append(output)
+        self.command("eco_add_net", output)
+        self.add_cell(cell, master)
+        self.command("eco_add_cell", cell, master, pins)
+        for cell_pin, net in pins.items():
+            self.connect(cell, cell_pin, net)
+        self.selects += 1
+        return output
+
+    def select_input(self, name, pin, source):
+        """Puts a select ahead of a register input whose new function takes a new register
+        under a select and keeps its present value elsewhere, if that costs less than the
+        new synthesis's cone."""
+        old = self.instances[name][1].get(pin)
+        present = self.values.get(old)
+        if present is None or old in self.excluded:
+            return False
+        memo = {}
+        plan = self.select_plan(source, present, memo)
+        if plan is None or plan[0] > self.cost(source, memo):
+            return False
+        output = self.build_select(old, plan, self.location(name))
+        self.command("eco_connect", name, pin, output)
+        self.connect(name, pin, output)
+        self.rectified += 1
+        return True
 
     # names
 
@@ -812,26 +1063,17 @@ class Patch:
         if value is None:
             value = value_of(self.new_values, self.new, self.stimulus, source)
         same = opposite = []
+        support = self.new_supports.get(source)
         if self.matchable(source, value):
-            support = self.new_supports.get(source)
-            same = [net for net in self.by_value.get(value, [])
-                    if net not in self.tainted and self.supports.get(net) == support]
-            opposite = [net for net in self.by_value.get(~value & self.stimulus.mask, [])
-                        if net not in self.tainted and self.supports.get(net) == support]
+            same = self.found(value, support)
+            opposite = self.found(~value & self.stimulus.mask, support)
         if same:
             net = self.nearest(same, anchor)
             self.reused += 1
         elif opposite:
-            complement = self.nearest(opposite, anchor)
-            name = self.next_name("cell")
-            net = self.next_name("net")
-            self.add_cell(name, self.inverter)
-            self.nets_added.append(net)
-            self.command("eco_add_net", net)
-            self.command("eco_add_cell", name, self.inverter, {"A": complement, "Y": net})
-            self.connect(name, "A", complement)
-            self.connect(name, "Y", net)
-            self.inverted += 1
+            net = self.invert(self.nearest(opposite, anchor), value, support)
+        elif self.cost(source, {}) > 1 and self.match_gate(source, value, support, anchor):
+            net = self.fresh[value][-1]
         else:
             gate = self.new.drivers.get(source)
             if gate is None or gate[0] == "<port>" or self.new.kind(gate[0]) != "logic":
@@ -850,6 +1092,8 @@ class Patch:
                     self.made[other] = outputs[pin]
                     self.nets_added.append(outputs[pin])
                     self.command("eco_add_net", outputs[pin])
+                    if other in self.new_values:
+                        self.keep_fresh(outputs[pin], self.new_values[other], self.new_supports.get(other))
             self.add_cell(name, master)
             self.command("eco_add_cell", name, master, {**inputs, **outputs})
             for pin, other in {**inputs, **outputs}.items():
@@ -857,6 +1101,175 @@ class Patch:
             return self.made[source]
         self.made[source] = net
         return net
+
+    def keep_fresh(self, net, value, support):
+        self.fresh[value].append(net)
+        self.fresh_supports[net] = support
+
+    def found(self, value, support):
+        """Nets of the patched netlist, made by the patch or there before, with VALUE and SUPPORT
+        that a new load may use."""
+        nets = [net for net in self.fresh.get(value, []) if self.fresh_supports.get(net) == support]
+        return nets or [net for net in self.by_value.get(value, [])
+                        if net not in self.tainted and self.supports.get(net) == support]
+
+    def invert(self, complement, value, support):
+        name = self.next_name("cell")
+        net = self.next_name("net")
+        self.add_cell(name, self.inverter)
+        self.nets_added.append(net)
+        self.command("eco_add_net", net)
+        self.command("eco_add_cell", name, self.inverter, {"A": complement, "Y": net})
+        self.connect(name, "A", complement)
+        self.connect(name, "Y", net)
+        self.keep_fresh(net, value, support)
+        self.inverted += 1
+        return net
+
+    def match_gate(self, source, value, support, anchor):
+        """Gives SOURCE by one library cell, with inverters on its inputs at most, where
+        copying its gates would take more. The cell's inputs are either the inputs of
+        the new synthesis's gate, with its inverters peeled off, or the nearest nets
+        at hand in the cone of SOURCE (made by the patch, or found by their value),
+        each also taken inverted. SOURCE must be a function of them alone, and the
+        cell must give its exact truth table. Inverting a net that the patch made
+        is preferred, since such a net (an enable, say) usually serves several bits."""
+        mask = self.stimulus.mask
+        memo = {}
+        gate = self.new.drivers[source][0]
+        cell = self.new.cell(gate)
+        inputs = [self.peeled(other) for pin, other in sorted(self.new.instances[gate][1].items())
+                  if cell.direction(pin) == "input" and other not in CONSTANT_NETS.values()]
+        best = None
+        for cut in (list(dict.fromkeys(inputs)), self.cut_at_hand(source, memo)):
+            if not cut or len(cut) > MATCH_INPUTS:
+                continue
+            found = self.match_cut(source, cut, memo)
+            if found and (best is None or found[0] < best[0]):
+                best = found
+        if best is None or best[0][0] >= self.cost(source, {}):
+            return False
+        score, master, arguments, chosen, pool = best
+        inputs = {}
+        for argument, index in zip(arguments, chosen):
+            table, cost, preference, base, inverted = pool[index]
+            if not inverted:
+                inputs[argument] = self.realize(base, anchor)
+                continue
+            complement = ~self.new_values[base] & mask
+            nets = self.found(complement, self.new_supports.get(base)) if self.matchable(base, complement) else []
+            inputs[argument] = self.nearest(nets, anchor) if nets \
+                else self.invert(self.realize(base, anchor), complement, self.new_supports.get(base))
+        output = self.library.cell(master).outputs()[0]
+        name = self.next_name("cell")
+        net = self.next_name("net")
+        self.nets_added.append(net)
+        self.command("eco_add_net", net)
+        self.add_cell(name, master)
+        self.command("eco_add_cell", name, master, {**inputs, output: net})
+        for pin, other in {**inputs, output: net}.items():
+            self.connect(name, pin, other)
+        self.keep_fresh(net, value, support)
+        self.matched += 1
+        return True
+
+    def cut_at_hand(self, source, memo):
+        """The nearest nets at hand that the cone of SOURCE stops at, through inverters, or
+        None where it reaches a leaf first or takes more than MATCH_DEPTH gates."""
+        cut, frontier = [], [source]
+        for depth in range(MATCH_DEPTH):
+            further = []
+            for net in frontier:
+                gate = self.new.drivers.get(net)
+                if gate is None or gate[0] == "<port>" or self.new.kind(gate[0]) != "logic":
+                    return None
+                cell = self.new.cell(gate[0])
+                for pin, other in sorted(self.new.instances[gate[0]][1].items()):
+                    if cell.direction(pin) != "input" or other in CONSTANT_NETS.values():
+                        continue
+                    other = self.peeled(other)
+                    if other in cut or other in further:
+                        continue
+                    if other in self.new_values and self.cost(other, memo) == 0:
+                        cut.append(other)
+                    else:
+                        further.append(other)
+            if not further:
+                return cut
+            frontier = further
+        return None
+
+    def match_cut(self, source, cut, memo):
+        """The cheapest library cell that gives SOURCE from the nets CUT and their
+        complements, with its score, master, pins, choice and pool, or None."""
+        combinations = 1 << len(cut)
+        full = (1 << combinations) - 1
+        tables = enumeration(cut)[0]
+        on = evaluate(self.new, source, None, full, {net: tables[net] for net in cut})
+        if on is None:
+            return None
+        mask = self.stimulus.mask
+        pool = []
+        for base in cut:
+            base_cost = self.cost(base, memo)
+            base_value = self.new_values[base]
+            pool.append((tables[base], base_cost, 0, base, False))
+            complement = self.found(~base_value & mask, self.new_supports.get(base)) \
+                if self.matchable(base, base_value) else []
+            preference = 0 if base in self.made or base_cost else 1
+            pool.append((~tables[base] & full, 0 if complement else base_cost + 1, preference, base, True))
+
+        # Every net that SOURCE depends on takes a pin, and a net may take two pins of
+        # one polarity (as the select of a multiplexer built from AND-OR terms does).
+        essential = {base for index, base in enumerate(cut)
+                     if any(((on >> combination) ^ (on >> (combination | 1 << index))) & 1
+                            for combination in range(combinations) if not (combination >> index) & 1)}
+        best = None
+        for master, arguments, function in self.library_gates():
+            if len(arguments) < len(essential):
+                continue
+            for chosen in itertools.product(range(len(pool)), repeat=len(arguments)):
+                used = {pool[index][3] for index in chosen}
+                if not essential <= used or len({(pool[index][3], pool[index][4]) for index in chosen}) > len(used):
+                    continue
+                if function(full, *[pool[index][0] for index in chosen]) != on:
+                    continue
+                entries = set(chosen)
+                score = (1 + sum(pool[index][1] for index in entries), sum(pool[index][2] for index in entries),
+                         len(arguments), master)
+                if best is None or score < best[0]:
+                    best = (score, master, arguments, chosen, pool)
+        return best
+
+    def peeled(self, net):
+        """The input of the inverter that drives NET in the new synthesis, or NET."""
+        driver = self.new.drivers.get(net)
+        if driver is None or driver[0] == "<port>" or self.new.kind(driver[0]) != "logic":
+            return net
+        cell = self.new.cell(driver[0])
+        inputs = [other for pin, other in self.new.instances[driver[0]][1].items() if cell.direction(pin) == "input"]
+        if len(inputs) == 1 and self.new_values.get(inputs[0]) is not None \
+                and self.new_values.get(net) == ~self.new_values[inputs[0]] & self.stimulus.mask:
+            return inputs[0]
+        return net
+
+    def library_gates(self):
+        """The smallest cell of each single-output logic function of two to four inputs."""
+        if self.gates is None:
+            smallest = {}
+            for name, cell in sorted(self.library.cells.items()):
+                if cell.kind != "logic" or len(cell.outputs()) != 1 or GATE_EXCLUDED.search(name):
+                    continue
+                arguments, function = cell.evaluate[cell.outputs()[0]]
+                if not 2 <= len(arguments) <= 4:
+                    continue
+                family = kind_of(name)
+                size = int(re.search(r"_(\d+)$", name).group(1)) if re.search(r"_(\d+)$", name) else 0
+                if family not in smallest or size < smallest[family][0]:
+                    smallest[family] = (size, name, arguments, function)
+            self.gates = sorted(((name, arguments, function) for size, name, arguments, function in smallest.values()),
+                                key=lambda gate: (len(gate[1]), gate[0]))
+        return self.gates
 
     def sweep(self):
         """Removes the gates whose outputs are left without a load, back through their cones."""
@@ -908,8 +1321,8 @@ class Patch:
         for _, master in self.cells_added:
             kinds[master] += 1
         report.say(f"cells added {len(self.cells_added)}, removed {len(self.cells_removed)}, "
-                   f"nets reused {self.reused}, by an inverter {self.inverted}, nets added {len(self.nets_added)}, "
-                   f"loads handed to new nets {self.rewired}")
+                   f"nets reused {self.reused}, inverters {self.inverted}, gates matched {self.matched}, "
+                   f"selects {self.selects}, nets added {len(self.nets_added)}, loads handed to new nets {self.rewired}")
         for master, count in sorted(kinds.items()):
             report.say(f"  added {count:4d} {master}")
         for name, master in self.cells_removed:
