@@ -700,7 +700,9 @@ total                                                  47     about 170
 That is about 215 instances against the limit of 250, which leaves about 35 for
 cells that placement must move and for repair buffers. The margin is small, so
 the new cells should go into free sites near their neighbours rather than push
-placed cells aside.
+placed cells aside. On the routed base of r07 the ECO added 237 cells (the
+patch's 208, with 47 flops, and repairs), moved 7, resized 9 and removed none:
+244 against the limit (run r09).
 
 Eta range flag
 ~~~~~~~~~~~~~~
@@ -779,6 +781,9 @@ total                                                  3      about 21 to 93
 The range test costs two gates a lane if the ECO can take the top two bits of
 the index difference from the routed netlist, and up to about 20 a lane if it
 must form them again. Either way the revision stays well below 250 instances.
+On the routed base of r07 the ECO added 62 cells (the patch's 38, with 3
+flops, and repairs), removed 1, resized 3 and moved 4: 66 against the limit
+(run r08).
 
 Tests of the revisions
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -117,3 +117,13 @@ routing 370.
      - 0
      - 42,232
      - 448,952
+   * - `r09 <r09_displaced.rst>`_
+     - 57ab646, ECO scripts of e19954a
+     - revision rmap_displaced: ECO on r07, GDS, SIGNOFF PASS
+     - +0.410
+     - 0
+     - +0.108
+     - not run (ECO)
+     - 0
+     - 42,408
+     - 452,026

@@ -35,7 +35,7 @@ cells_removed             1      a gate whose function the patch replaced
 cells_resized             3      repair of the touched nets
 cells_moved               4      cells pushed aside to place new ones
 added and moved           66     against the ECO's limit of 250
-fill_added, _removed      976,   fill is taken out in a window around each new
+fill added / removed      976    fill is taken out in a window around each new
                           1,013  cell and put back after routing; it is counted
                                  apart and not in the limit
 ========================  =====  ====================================================

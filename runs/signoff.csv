@@ -21,6 +21,29 @@ rmap,slot_use,1
 rmap,synth_cells,32657
 rmap,timed_endpoints,33049
 rmap,wire_length_um,3.31554e+06
+rmap_displaced,bench_cycles,29721
+rmap_displaced,bench_cycles_per_request,2
+rmap_displaced,bench_latency_cycles,8
+rmap_displaced,bench_objects_per_cycle,4
+rmap_displaced,bench_requests,1024
+rmap_displaced,bench_slots,4
+rmap_displaced,bench_traffic_end_ns,368186
+rmap_displaced,bench_traffic_start_ns,342648
+rmap_displaced,cell_area_um2,452026
+rmap_displaced,core_area_um2,4.21909e+06
+rmap_displaced,die_area_um2,4.36868e+06
+rmap_displaced,eco_instances,244
+rmap_displaced,excepted_endpoints,414
+rmap_displaced,exceptions,14
+rmap_displaced,hold_slack_ns,0.108337
+rmap_displaced,max_delays_ns,52.475
+rmap_displaced,period_ns,12.475
+rmap_displaced,power_mw,112.135
+rmap_displaced,setup_slack_ns,0.40996
+rmap_displaced,slot_use,1
+rmap_displaced,synth_cells,32648
+rmap_displaced,timed_endpoints,33237
+rmap_displaced,wire_length_um,3.35339e+06
 rmap_eta_flag,bench_cycles,29721
 rmap_eta_flag,bench_cycles_per_request,2
 rmap_eta_flag,bench_latency_cycles,8
