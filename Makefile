@@ -267,7 +267,8 @@ signoff: $(RESULTS)/final.gds
 	done; \
 	exit $$status
 
-# The project's own checks on one revision, whose floorplan is the base's.
+# The project's own checks and the floorplan and scan check on one revision,
+# whose floorplan is the base's.
 # The loader proof is left out: it shows a mutant of the base harmless, and its
 # comparison wraps the base's control station, whose ports eta_flag changes.
 ECO_CHECK_TARGETS := check-scan check-reset-state check-reset-structure check-sizes check-clock-skew \
@@ -275,8 +276,15 @@ ECO_CHECK_TARGETS := check-scan check-reset-state check-reset-structure check-si
 
 .PHONY: eco-checks
 eco-checks:
+	status=0; \
 	$(MAKE) checks RESULTS=$(ECO_BUILD)/$(ECO) CHECKS_DIR=build/checks/$(ECO) CHECK_TARGETS="$(ECO_CHECK_TARGETS)" \
-	    CHECKS_DESIGN=$(ECO_BUILD)/$(ECO)/design.json CHECKS_FLOORPLAN_DEF=$(RESULTS)/1_floorplan.def
+	    CHECKS_DESIGN=$(ECO_BUILD)/$(ECO)/design.json CHECKS_FLOORPLAN_DEF=$(RESULTS)/1_floorplan.def || status=1; \
+	python3 flow/check_floorplan.py --lef $(LAYOUT_TECH_LEF) --lef $(LAYOUT_CELL_LEF) --lef $(SRAM_LEF_RUN) \
+	    --pin-order doc/hub_pin_order.csv \
+	    --rtl $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_BUILD)/$(ECO)/design.json) \
+	    --floorplan $(RESULTS)/1_floorplan.def --placed $(ECO_BUILD)/$(ECO)/final.def \
+	    --flow-scripts flow/global_place.tcl flow/detail_place.tcl flow/global_route.tcl || status=1; \
+	exit $$status
 
 # SRAM read path margin
 # The SRAMs have a typical view only, so this margin is an estimate and is
