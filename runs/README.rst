@@ -127,3 +127,13 @@ routing 370.
      - 0
      - 42,408
      - 452,026
+   * - `r10 <r10_eta_flag.rst>`_
+     - 173ebde
+     - revision rmap_eta_flag again with the ECO scripts of e19954a, GDS, SIGNOFF PASS
+     - +0.348
+     - 0
+     - +0.108
+     - not run (ECO)
+     - 0
+     - 42,222
+     - 448,953

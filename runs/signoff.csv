@@ -52,17 +52,18 @@ rmap_eta_flag,bench_requests,1024
 rmap_eta_flag,bench_slots,4
 rmap_eta_flag,bench_traffic_end_ns,368186
 rmap_eta_flag,bench_traffic_start_ns,342648
-rmap_eta_flag,cell_area_um2,448952
+rmap_eta_flag,cell_area_um2,448953
 rmap_eta_flag,core_area_um2,4.21909e+06
 rmap_eta_flag,die_area_um2,4.36868e+06
+rmap_eta_flag,eco_instances,52
 rmap_eta_flag,excepted_endpoints,418
 rmap_eta_flag,exceptions,14
-rmap_eta_flag,hold_slack_ns,0.107863
+rmap_eta_flag,hold_slack_ns,0.108333
 rmap_eta_flag,max_delays_ns,52.475
 rmap_eta_flag,period_ns,12.475
-rmap_eta_flag,power_mw,112.003
-rmap_eta_flag,setup_slack_ns,0.222844
+rmap_eta_flag,power_mw,112.004
+rmap_eta_flag,setup_slack_ns,0.348356
 rmap_eta_flag,slot_use,1
 rmap_eta_flag,synth_cells,32710
 rmap_eta_flag,timed_endpoints,33061
-rmap_eta_flag,wire_length_um,3.32978e+06
+rmap_eta_flag,wire_length_um,3.32851e+06
