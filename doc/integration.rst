@@ -13,7 +13,7 @@ document, and how the block works is in the Tatoosh-RMAP specification.
 Unless a figure says otherwise, it comes from run r07 (``make signoff`` on a
 clean checkout of commit b9cfb41, SIGNOFF PASS) and from ``make views`` on that
 layout. The base is signed off, and its routed database is the one on which
-both revisions are made. Both revisions are signed off on it too (runs r08
+both revisions are made. Both revisions are signed off on it too (runs r10
 and r09), and neither of them changes a pin, a clock port or the outline.
 
 Pins
@@ -362,10 +362,10 @@ and clock leaves, so the figures above move only a little:
 
 ==============================  ==================  ==================  ==================
 figure                          base (r07)          ``rmap_eta_flag``   ``rmap_displaced``
-                                                    (r08)               (r09)
+                                                    (r10)               (r09)
 ==============================  ==================  ==================  ==================
 scan flops, longest chain       7,911, 763          7,914, 765          7,958, 775
-core_clk insertion, ss / ff     4.435 / 1.655 ns    4.440 / 1.656 ns    4.445 / 1.658 ns
+core_clk insertion, ss / ff     4.435 / 1.655 ns    4.437 / 1.655 ns    4.445 / 1.658 ns
 static drop, VDD                0.54%               0.54%               0.54%
 power at tt                     111.9 mW            112.0 mW            112.1 mW
 ==============================  ==================  ==================  ==================
@@ -375,4 +375,5 @@ driving the clock pin, as in the section Clocks. Their views are built with
 the same target, for example ``make views
 DESIGN=rmap_eta_flag RESULTS=build/eco/rmap_eta_flag
 PARASITICS=build/signoff/rmap_eta_flag/parasitics``, and all 11 views of each
-read back with 467 signal and 2 supply ports (r08, r09).
+read back with 467 signal and 2 supply ports (built from r08's layout of
+``rmap_eta_flag`` and from r09; r10's layout has no views yet).

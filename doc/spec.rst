@@ -781,9 +781,8 @@ total                                                  3      about 21 to 93
 The range test costs two gates a lane if the ECO can take the top two bits of
 the index difference from the routed netlist, and up to about 20 a lane if it
 must form them again. Either way the revision stays well below 250 instances.
-On the routed base of r07 the ECO added 62 cells (the patch's 38, with 3
-flops, and repairs), removed 1, resized 3 and moved 4: 66 against the limit
-(run r08).
+On the routed base of r07 the ECO added 51 cells, removed none, resized 2 and
+moved 1: 52 against the limit (run r10; the earlier scripts of r08 came to 66).
 
 Tests of the revisions
 ~~~~~~~~~~~~~~~~~~~~~~
