@@ -375,5 +375,4 @@ driving the clock pin, as in the section Clocks. Their views are built with
 the same target, for example ``make views
 DESIGN=rmap_eta_flag RESULTS=build/eco/rmap_eta_flag
 PARASITICS=build/signoff/rmap_eta_flag/parasitics``, and all 11 views of each
-read back with 467 signal and 2 supply ports (built from r08's layout of
-``rmap_eta_flag`` and from r09; r10's layout has no views yet).
+read back with 467 signal and 2 supply ports (r10, r09).

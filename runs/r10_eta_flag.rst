@@ -51,5 +51,6 @@ final.def      4f84c66622cadc66267a46026f52a160a0287a35a008df86a9bb71f8cb5f5f43
 final.gds      c08ec05dfd99cf35514183c3d31679b1670585cc2dc9d375a270d23e4df90686
 =============  ====================================================================
 
-The hand-off views of r08 were built from r08's layout; those of this layout
-were not built.
+``make views DESIGN=rmap_eta_flag`` built all 11 views from this layout and
+its sign-off's parasitics, and read them back (467 signal and 2 supply ports
+in each).
