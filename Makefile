@@ -303,6 +303,7 @@ sram-path: $(RESULTS)/final.def
 #   make views                 the base, from build/rmap into build/views/rmap
 #   make views RESULTS=build/rmap PARASITICS=build/signoff/rmap/parasitics
 #   make views DESIGN=rmap_eta_flag RESULTS=build/eco/rmap_eta_flag
+#   make views-all             the base and both ECO revisions
 # The results folder is read, never written, and is no prerequisite, so that
 # the views never start the layout flow. A stamp of its final files decides
 # when the views are made again. The timing views are timed on the parasitics
@@ -381,6 +382,14 @@ $(VIEWS)/$(DESIGN)_$(1).lib: $(VIEW_STAMP) $(PARASITICS_STAMP) $(VIEWS_WORK)/tim
 	    VIEW_SDC=$(VIEWS_WORK)/timing_view.sdc)
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_liberty,$(corner))))
+
+# Every view of the base and of each ECO revision, one design after the other
+.PHONY: views-all
+views-all:
+	$(MAKE) --no-print-directory views
+	for revision in $(ECO_REVISIONS); do \
+	    $(MAKE) --no-print-directory views DESIGN=$$revision RESULTS=$(ECO_BUILD)/$$revision || exit 1; \
+	done
 
 $(VIEWS)/$(DESIGN)_pins.csv: $(VIEW_STAMP) flow/handoff_pins.py
 	python3 flow/handoff_pins.py $(RESULTS)/final.def $@
