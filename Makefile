@@ -413,7 +413,8 @@ VIEWS_BAD_FOUND := 'netlist: tiny_pg.v lacks 1 ports, such as VSS' 'sdc: names a
     'sdc: check_setup reports' 'spef: the timer' 'lef: no pin shape for b' 'lef: pin y has no ANTENNADIFFAREA' \
     'lef: no obstruction on met4' 'gds: label a lies on no pin shape' 'gds: no label y' \
     'liberty ss_100C_1v60: nominal conditions 25' 'liberty ss_100C_1v60: pin b has no timing arc' \
-    'liberty ss_100C_1v60: no ground pin VSS' 'pin order: hub_pin_order.csv differs'
+    'liberty ss_100C_1v60: no ground pin VSS' 'liberty ff_n40C_1v95: 1 of 1 outputs not faster than at ss_100C_1v60' \
+    'pin order: hub_pin_order.csv differs'
 
 views-bad:
 	@rm -rf $(VIEWS_BAD)
@@ -421,7 +422,7 @@ views-bad:
 	@cp tests/cases/views_bad/tiny* tests/cases/views_bad/hub_pin_order.csv $(VIEWS_BAD)/views/
 	@$(VIEWS_PYTHON) tests/cases/views_bad/make_tiny_gds.py $(VIEWS_BAD)/views/tiny.gds
 	@$(CHECK_VIEWS) --design tiny --views $(VIEWS_BAD)/views --def tests/cases/views_bad/tiny.def \
-	    --corners ss_100C_1v60 --libraries $(SLOW_LIB) --work $(VIEWS_BAD)/check > $(VIEWS_BAD)/check.log 2>&1; \
+	    --corners ss_100C_1v60 ff_n40C_1v95 --libraries $(SLOW_LIB) --work $(VIEWS_BAD)/check > $(VIEWS_BAD)/check.log 2>&1; \
 	status=$$?; cat $(VIEWS_BAD)/check.log; \
 	test $$status -eq 1 || { echo "views-bad: FAIL exit code $$status, not 1"; exit 1; }; \
 	missing=0; \

@@ -348,6 +348,58 @@ def check_liberty(options, design, corner, held):
     return faults
 
 
+def blocks(text, keyword):
+    """Name and body of each group such as pin (name) { ... } in Liberty text."""
+    for match in re.finditer(r"\b" + keyword + r"\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{", text):
+        depth = 1
+        position = match.end()
+        while depth and position < len(text):
+            depth += {"{": 1, "}": -1}.get(text[position], 0)
+            position += 1
+        if depth:
+            raise CheckError(f"unbalanced braces after {match.group(0)}")
+        yield match.group(1), text[match.end():position - 1]
+
+
+def clock_to_output(path):
+    """Largest clock-to-output time of each output pin, from the first entry of each table."""
+    delays = {}
+    for name, body in blocks(path.read_text(errors="replace"), "pin"):
+        if not re.search(r"direction\s*:\s*output", body):
+            continue
+        for _, arc in blocks(body, "timing"):
+            if not re.search(r"timing_type\s*:\s*(rising|falling)_edge", arc):
+                continue
+            for table in re.finditer(r"cell_(rise|fall)\s*\([^)]*\)\s*\{[^}]*?values\s*\(\s*\"([^\"]*)\"", arc):
+                first = float(table.group(2).split(",")[0])
+                delays[name] = max(delays.get(name, first), first)
+    return delays
+
+
+def check_corner_order(options):
+    """A faster corner's view must give every output an earlier clock-to-output time.
+
+    A session that loads several corners writes the fast view with the slow
+    corner's clock-to-output times, which would hide hold misses at the top.
+    """
+    faults = []
+    ordered = sorted(options.corners, key=lambda corner: {"ss": 0, "tt": 1, "ff": 2}.get(corner[:2], 3))
+    views = {corner: Path(options.views) / f"{options.design}_{corner}.lib" for corner in ordered}
+    present = [corner for corner in ordered if views[corner].is_file()]
+    for slower, faster in zip(present, present[1:]):
+        slow = clock_to_output(views[slower])
+        fast = clock_to_output(views[faster])
+        common = sorted(set(slow) & set(fast))
+        if not common:
+            faults.append(f"liberty {faster}: no clock-to-output arc to compare with {slower}")
+            continue
+        late = [name for name in common if fast[name] >= slow[name]]
+        if late:
+            faults.append(f"liberty {faster}: {len(late)} of {len(common)} outputs not faster than at {slower}, "
+                          f"such as {late[0]} ({fast[late[0]]:.3f} ns against {slow[late[0]]:.3f} ns)")
+    return faults
+
+
 def check_sdc(options, design):
     path = Path(options.views) / f"{options.design}.sdc"
     if not path.is_file():
@@ -436,6 +488,7 @@ def main():
     faults += check_gds(options, design)
     for corner in options.corners:
         faults += check_liberty(options, design, corner, held)
+    faults += check_corner_order(options)
     faults += check_pin_order(options)
 
     for fault in faults:

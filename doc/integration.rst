@@ -339,11 +339,15 @@ timer, reads each timing view in the timer, and reads the LEF and the GDS in
 the layout viewer. It fails when a port of the routed DEF lacks its pin in the
 LEF, its pin or its arc in a timing view, or its labelled pin shape in the GDS,
 when the timer reports anything while reading the SDC or the SPEF files, when
-the SDC leaves a port unconstrained, and when the pin order file differs from
-the one in ``doc/``. ``make views-bad`` runs it on the broken views in
+the SDC leaves a port unconstrained, when a faster corner's view gives any
+output a clock-to-output time that is not below the slower corner's (as a
+session with several corners loaded would write the fast view), and when the
+pin order file differs from the one in ``doc/``. ``make views-bad`` runs it on the broken views in
 ``tests/cases/views_bad`` and passes only when every planted fault is named.
 On r07 the read-back passed with all 11 views and all 467 signal and 2 supply
-ports.
+ports. The corner comparison, added after r07, passed on r07's views too: each
+of the 290 clocked outputs is faster at tt than at ss and faster at ff than at
+tt (``req_valid`` 5.107, 2.818 and 1.865 ns).
 
 Revisions
 ---------
