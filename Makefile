@@ -225,13 +225,14 @@ check-floorplan-bad: $(SRAM_LEF_RUN)
 # Continuous integration
 # The bench with coverage and mutants, the flow through placement with its
 # stage checks, equivalence of the placed netlist with the RTL, the sign-off's
-# early run on the placed layout, the floorplan check, every own check and the
-# views check on its deliberately bad case, and the bench and mutants of both
-# ECO revisions.
+# early run on the placed layout, the floorplan check, every own check, the
+# views check and the equivalence check on its deliberately bad case, and the
+# bench and mutants of both ECO revisions.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-bench ci-placed ci-equivalence ci-early signoff
-ci: ci-bench ci-placed ci-equivalence ci-early check-floorplan check-floorplan-bad checks-bad views-bad eco-ci
+ci: ci-bench ci-placed ci-equivalence ci-early check-floorplan check-floorplan-bad checks-bad views-bad \
+    equivalence-bad eco-ci
 
 ci-bench:
 	signoff run signoff/rmap.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
