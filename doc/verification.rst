@@ -262,7 +262,11 @@ The whole sign-off runs of the revisions' ECO layouts (r08 and r09) then ran
 the bench's twelve runs on each revision's synthesized and routed netlists
 (gate-level check, 24 of 24 items passed in each), and
 proved each routed netlist equal to the revision's patched RTL and to its
-synthesis. The refusal for a pipeline that has not drained stays out of
+synthesis. The project's own equivalence check (``make equivalence``, see the
+tools notes) proves the same, register by register with the clock gates'
+copies allowed: r07's routed netlist against the base RTL (7,926 flip-flops
+and clock gates paired), and the routed netlists of r09 and r10 against their
+patched RTL (7,973 and 7,929), each in 25 s or less. The refusal for a pipeline that has not drained stays out of
 reach from the ports, as in the base, so ``displaced_registers`` shows only
 that a write at the minimum spacing after ``RUN`` is cleared is taken. The
 early edge of finding E4 needs clock delays, which no run here has, so the
