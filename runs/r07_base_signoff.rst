@@ -73,13 +73,18 @@ corner       slack ns   path
 ===========  =========  ===================================================================
 ss, setup    +0.428     u_input.eta_base[0] to g_lane[3].u_lane.eta_port0_address[7]
 ss, hold     +0.265     obj_data[4] to u_input.objects[4]
-tt, setup    +5.182     g_lane[2] curvature SRAM dout0[10] to curvature_data[10] (SRAM read)
+tt, setup    +5.087     g_lane[2].u_lane.eta_port1_index[3] to scan_out[7] (func mode)
 tt, hold     +0.213     g_lane[3].u_lane.g_layer[5].u_layer.sector_select[7] to
                         g_lane[1].u_lane.g_layer[7].u_layer.sector_high[2] (scan input)
-ff, setup    +5.269     the same SRAM read as at tt
+ff, setup    +5.269     g_lane[2] curvature SRAM dout0[10] to curvature_data[10] (SRAM read)
 ff, hold     +0.108     the same scan path as at tt
 shift, ss    +12.24     core_rst_n to u_loader.station_out_data[30] (setup)
 ===========  =========  ===================================================================
+
+This table first gave the SRAM read (+5.182 ns) as the worst setup path at
+tt. The sign-off report (``setup_slack_func_tt_025C_1v80_ns``) and its setup
+report at tt both give the path to ``scan_out[7]`` at +5.087 ns, which is
+worse, and the release run r11 reproduced it.
 
 What was not checked
 --------------------

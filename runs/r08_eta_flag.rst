@@ -81,8 +81,9 @@ loader proof is not run on a revision (Makefile, ``eco-checks``).
 The worst setup path at ss is now the range test,
 ``u_input.eta_base[1]`` to ``u_input.eta_range_event`` (+0.223 ns), as
 finding E5 foresaw for a test that shares the cut logic's long path. The
-other corners' worst paths are the base's: the lane 2 curvature SRAM read at
-tt and ff (+5.182 and +5.269 ns, estimates) and the scan path into
+other corners' worst paths are the base's: the path from lane 2's
+``eta_port1_index[3]`` to ``scan_out[7]`` at tt (+5.088 ns), the lane 2
+curvature SRAM read at ff (+5.269 ns, an estimate) and the scan path into
 ``g_lane[1]...sector_high[2]`` for hold (+0.212 ns at tt, +0.108 ns at ff).
 
 ``make views DESIGN=rmap_eta_flag`` built all 11 views of the revision from
