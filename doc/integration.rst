@@ -15,6 +15,9 @@ clean checkout of commit b9cfb41, SIGNOFF PASS) and from ``make views`` on that
 layout. The base is signed off, and its routed database is the one on which
 both revisions are made. Both revisions are signed off on it too (runs r10
 and r09), and neither of them changes a pin, a clock port or the outline.
+Release 1.0 (commit b7127c2, run r11) rebuilt all three layouts byte for byte
+from a clean checkout and signed them off again, so these figures are the
+release's.
 
 Pins
 ----

@@ -137,3 +137,13 @@ routing 370.
      - 0
      - 42,222
      - 448,953
+   * - `r11 <r11_release.rst>`_
+     - b7127c2 (release 1.0)
+     - ``make signoff`` of all three designs from a clean checkout, SIGNOFF PASS each; layouts byte for byte those of r07, r10 and r09 (figures of the base here)
+     - +0.428
+     - 0
+     - +0.108
+     - not run (the placement of r07)
+     - 0
+     - 42,171
+     - 448,501
