@@ -247,8 +247,9 @@ ci-early: $(RESULTS)/5_3_dplace.odb
 	signoff run signoff/rmap.toml --early $(RESULTS)/5_3_dplace.def --out build/signoff/ci-early
 
 # Sign-off
-# The base to GDS, its whole sign-off and the project's own checks, then each
-# ECO revision on the base's routed database, with its sign-off and own checks.
+# The base to GDS, its whole sign-off, the project's own checks and the
+# equivalence of its routed netlist, then each ECO revision on the base's
+# routed database, with the same.
 # Everything runs, and the target fails if anything does. After a change that
 # moves the recorded figures, SIGNOFF_RECORD=--record writes them into
 # runs/signoff.csv instead of comparing.
@@ -258,10 +259,12 @@ signoff: $(RESULTS)/final.gds
 	status=0; \
 	signoff run signoff/rmap.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) equivalence EQ_NETLIST=$(RESULTS)/final.v || status=1; \
 	for revision in $(ECO_REVISIONS); do \
 	    if $(MAKE) eco-layout ECO=$$revision; then \
 	        signoff run signoff/$$revision.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	        $(MAKE) eco-checks ECO=$$revision || status=1; \
+	        $(MAKE) eco-equivalence ECO=$$revision || status=1; \
 	    else \
 	        status=1; \
 	    fi; \
