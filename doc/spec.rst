@@ -555,6 +555,143 @@ The r06 figures are of the trial layout of commit 788c94a. ``ring_clk`` drives
 left to the tree builder: 0.062 ns of skew and 1.81 ns of insertion at ss in
 r06.
 
+Spare cells
+-----------
+
+From release 1.1 on, the base carries a pool of spare cells, so that a late
+change can be made in metal alone on the next stepping instead of with a new
+set of base masks. ``rmap_eta_flag`` is made that way, and ``rmap_displaced``
+stays an ECO that adds cells under the 250-instance rule. Spares are a layout
+feature: the RTL stays frozen, and the spares are counted apart from the
+logic.
+
+Mix
+~~~
+
+The mix follows what late changes in this design have needed. The two
+revisions' patches (release 1.0, runs r10 and r11) come to the cells below,
+sorted by function. Repair cells are those that the ECO's timing, slew and
+hold repair added on the new wires.
+
+=============================  ================  ==================
+function                       ``rmap_eta_flag``  ``rmap_displaced``
+=============================  ================  ==================
+flip-flops for new state       3                 47
+2-input muxes                  1                 89
+NAND, NOR, AND, OR (2 inputs)  9                 10
+AND-OR and OR-AND gates        14                39
+exclusive OR and NOR           0                 12
+inverters                      3                 5
+other gates (3 and 4 inputs)   2                 6
+repair buffers                 19                29
+total                          51                237
+=============================  ================  ==================
+
+A new register with an enable is a flip-flop and a mux, the AND-OR gates
+decompose into NAND and NOR pairs, and every long new wire wants a buffer.
+One spare tile therefore holds the cells below, and the tile's own tie cell
+holds every spare input low. The gates are at drive 2, because a spare may
+stand up to the reach below from its loads.
+
+=====================  =====================================  =====  =========
+kind                   cell                                   count  area um2
+=====================  =====================================  =====  =========
+scan flip-flop         sky130_fd_sc_hd__sdfxtp_1              1      26.3
+mux                    sky130_fd_sc_hd__mux2_2                2      22.5
+NAND                   sky130_fd_sc_hd__nand2_2               2      12.5
+NOR                    sky130_fd_sc_hd__nor2_2                2      12.5
+AND-OR-invert          sky130_fd_sc_hd__a21oi_2               1      8.8
+OR-AND-invert          sky130_fd_sc_hd__o21ai_2               1      8.8
+exclusive NOR          sky130_fd_sc_hd__xnor2_1               1      8.8
+inverter               sky130_fd_sc_hd__inv_2                 2      7.5
+buffer                 sky130_fd_sc_hd__buf_4                 1      7.5
+delay                  sky130_fd_sc_hd__dlygate4sd3_1         1      10.0
+tie                    sky130_fd_sc_hd__conb_1                1      3.8
+tile                                                          15     129.0
+=====================  =====================================  =====  =========
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+The count follows from reach, not from volume. A spare gate that drives
+150 um of met2 and met3 at drive 2 costs about 0.2 ns at the slow corner,
+which the paths that a change touches can carry, so every spare must lie
+within 150 um (Manhattan) of the pins that it joins. The core is divided into
+bins of 100 um, and each bin whose standard cells cover at least 10% of it
+after global placement gets one tile, at the centre of its cells. Any point
+of logic then has a tile within about 100 um, and a cluster of up to 15 new
+cells has two or more tiles within reach. In the placement of r11, 122 bins
+qualify: the south band, the strips between the SRAM columns, the channel,
+and the areas of the input stage and the control station. That gives about
+1,830 spare cells and 15,700 um2, 4.3% of the placed cells and 0.4% of the
+core.
+
+``rmap_eta_flag`` needs about 50 spare cells after decomposition and up to
+20 buffers, gathered in three places: the input stage, the control station and
+the eta range test of each lane. They use a few tiles. The rest, more than 110
+tiles, is the reserve for a further fix of that size anywhere in the logic,
+since every bin of logic keeps its own tile.
+
+A tile's cells are placed together in two rows and then legalized with the
+logic. A tile stays clear of the gcells that overflowed at global route in
+the base without spares (run r11, commit b7127c2), whose boxes are kept in a
+file that is generated from that run's congestion report. Its anchor moves to
+the nearest free point of its bin.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+A spare flip-flop is a scan flip-flop with its data input tied low, so that
+a change in metal touches neither the clock tree nor the scan chains. It is
+placed before the scan chains are stitched and before the clock tree is
+built, on the clock of most flip-flops in its bin (``core_clk``, or
+``ring_clk`` at the ring bridge), and with no clock gate in front of it. The
+clock structure then puts it on its tap's buffer for ungated registers, and
+the stitch puts it in the chain of its strip, so it already has a clock leaf
+and a place in a chain. Its output drives only the next scan input. A change
+that needs an enable builds it with a spare mux. The gates are marked as not
+to be touched, so that no repair sizes or removes them; the flip-flops are
+left free, since the clock tree builder stops on a flip-flop that is marked.
+
+Metal-only method
+~~~~~~~~~~~~~~~~~
+
+A metal-only change keeps every base layer exactly as it was: every cell,
+spare and fill cell of the base in the same place with the same master and
+orientation, and every layer up to and including li1. It may change met1 to
+met4 and the cuts between li1 and met4 (mcon, via, via2 and via3). Met5 and
+via4, which hold only the power grid, stay as they are.
+
+The change is a scripted stage on the routed base database:
+
+1. The patch is the one of release 1.0, taken by the same script from the
+   base's and the revision's syntheses.
+2. Its new gates are written as one logic network between the nets of the
+   base that they read and drive, and synthesis maps that network onto the
+   spare kinds alone, with every other cell not allowed. New registers map
+   one to one onto spare flip-flops.
+3. Each mapped cell takes the nearest free spare of its kind, measured from
+   the centre of the pins that it joins. Flip-flops are placed first, then the
+   cells with the most pins on existing logic. A cell with no free spare of its
+   kind within 150 um stops the stage with its name.
+4. The spares' inputs are taken off their tie net and joined to the patch's
+   nets, and the patched loads of existing cells move to the new nets. No
+   cell is added, removed, moved or resized.
+5. Timing is repaired on the patch's nets only, with spare buffers,
+   inverters and delay cells inserted in them.
+6. The touched nets are the new nets, every net that gained or lost a pin,
+   and the tie nets of the spares taken. In a scratch session read from the
+   base's DEF, every other signal net is held as a special net with its own
+   wires, and the router routes only the touched nets on met1 to met4. Their
+   wiring then replaces theirs in the patched DEF, and every other line of the
+   base's DEF is copied unchanged.
+
+The stage fails if a count of added, removed, moved or resized cells is not
+zero, or if any fill cell differs from the base. The sign-off's frozen check
+compares the result with the routed base, with the base layers, the
+placement, the clock tree, the ports, pins, pin order and outline kept, and
+the held layers listed.
+
 RTL freeze
 ----------
 
