@@ -103,6 +103,20 @@ therefore count on 2% (36 mV) per rail from its own supply to the block's
 pins. Since the block's figure assumes equal potential at all 126 pins, any
 spread between the pins along an edge counts in the chip's share.
 
+Fill and density
+----------------
+
+Every free site of the block's rows holds a filler cell (sky130_fd_sc_hd__fill_1
+to fill_8, 285,228 of them in r11), and a tap cell stands every 14 um in each
+row (34,980). The block holds no decap cells and no metal fill: met1 to met5
+carry only the power grid, the signal wires and the SRAMs' own shapes.
+
+Sign-off's DRC runs the kit's rules without the density rules, and its report
+says so ("density was not checked"). The block's metal, li1 and poly densities
+have therefore not been checked. They are left to the chip: its fill must
+cover the block's area on every metal layer, and its DRC checks density with
+the block in place.
+
 Clocks
 ------
 

@@ -467,8 +467,13 @@ so the standard cells cover only a small part of the free core and many nets
 run far. In r05, at a density of 0.30, the repair buffered about half of the
 nets of 100 to 200 um and 95% of the 1,920 nets over 300 um, and half of the
 buffered nets have one or two loads. They lie in every part of the lane, and
-the one net with most buffers is ``scan_en`` (616). The 0.75 ns slew limit is
-the sign-off's, so no constraint can remove them. A denser placement removes
+the one net with most buffers is ``scan_en`` (616). The slew limit that they
+meet, 0.75 ns, is set in the project's functional and shift constraints, and
+sign-off holds the SRAM address and mask pins that it lists to that value in
+place of the view's 0.04 ns, which no cell meets at the slow corner. The value
+is half the cells' own 1.5 ns, so that the SRAM pins get an edge that the view
+can time; a limit of 0.5 ns cost twice the repair buffers, and a looser one
+would leave those pins further from their view. A denser placement removes
 part: at 0.40 the placement needs 5,372 of them against 6,438 at 0.30 (r06
 against r05). The global route before detailed routing overflows about as
 much (370 against 385 tracks in the trials of r06, all on gcell edges with
