@@ -4,6 +4,7 @@ ECO_THREADS := 4
 
 # Checks at the end of the ECO stage, as for the base's last stage
 LAYOUT_CHECKS_eco := placement power_grid timed routed route_violations antennas
+LAYOUT_CHECKS_metal_final := placement routed route_violations antennas
 
 # $(call eco_layout_stage,STAGE,SCRIPT,FOLDER) runs flow/SCRIPT.tcl and records
 # the run in FOLDER/STAGE.run.json.

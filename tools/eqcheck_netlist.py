@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Copy a netlist for eqcheck: outputs that the reference lacks become wires,
-and cells that carry no logic (taps, fill, decaps, antenna diodes) are dropped."""
+and cells that carry no logic (taps, fill, decaps, antenna diodes, unused
+spare cells) are dropped."""
 import argparse
 import re
 
@@ -10,6 +11,9 @@ parser.add_argument("output")
 parser.add_argument("--top", required=True)
 parser.add_argument("--remove-port", action="append", default=[])
 parser.add_argument("--drop-cells", default=r"sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap|diode)_\w+")
+parser.add_argument("--spare-cells", default=r"spare_\d+_\d+_\w+",
+                    help="names of spare cells, dropped while every data input is on a tie net")
+parser.add_argument("--spare-tie", default=r"spare_\d+_\d+_tie_lo")
 args = parser.parse_args()
 
 text = open(args.netlist).read()
@@ -34,6 +38,22 @@ for port in args.remove_port:
 # Cells without logic
 body, dropped = re.subn(r"^\s*%s\s+\S+\s*\(.*?\)\s*;\s*$\n?" % args.drop_cells, "", body, flags=re.S | re.M)
 
+# Unused spare cells
+# A spare flip-flop's scan input and output stay in its chain, so the output net
+# is kept undriven, which scan_en at 0 makes unread.
+def unused_spare(match):
+    pins = dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", match.group(3)))
+    inputs = {pin: net for pin, net in pins.items() if pin not in ("CLK", "SCD", "SCE", "Q", "Q_N", "X", "Y", "HI", "LO")}
+    if inputs and all(re.fullmatch(args.spare_tie, net) for net in inputs.values()):
+        return ""
+    return match.group(0)
+
+
+before = body
+body = re.sub(r"^\s*(sky130_\w+)\s+(%s)\s*\((.*?)\)\s*;\s*$\n?" % args.spare_cells, unused_spare, body, flags=re.S | re.M)
+spares = before.count("\n") - body.count("\n")
+
 header = text[head.start():head.start(2)] + ", ".join(kept) + text[head.end(2):head.end()]
 open(args.output, "w").write(text[:head.start()] + header + body + text[body_end:])
-print(f"{args.output}: removed {len(args.remove_port)} ports, dropped {dropped} cells without logic")
+print(f"{args.output}: removed {len(args.remove_port)} ports, dropped {dropped} cells without logic "
+      f"and the unused spare cells ({spares} lines)")
