@@ -41,6 +41,7 @@ POWER_SETTINGS := POWER_NET GROUND_NET RAIL_WIDTH MET4_STRAP_WIDTH MET4_STRAP_PI
     MET5_STRAP_WIDTH MET5_STRAP_PITCH SUPPLY_PIN_LENGTH MACRO_HALO
 PLACE_SETTINGS := PLACE_DENSITY SIGNAL_LAYERS DONT_USE_CELLS SRAM_MASTER MACRO_HALO \
     SRAM_REGISTER_DEPTH SRAM_REGISTER_MARGIN SRAM_REGISTER_RUN
+SPARE_SETTINGS := SPARE_BIN SPARE_MIN_COVER SPARE_KEEPOUT SPARE_TILE TIE_CELL
 STITCH_SETTINGS := SCAN_MAX_FLOPS SCAN_BUFFER TIE_CELL PIN_LAYER_HORIZONTAL_EDGES NORTH_PIN_PITCH
 DETAIL_SETTINGS := TIE_CELL SIGNAL_LAYERS DONT_USE_CELLS
 ROUTE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENTS DONT_USE_CELLS
@@ -106,14 +107,19 @@ $(RESULTS)/4_power.stamp: FORCE $(RESULTS)/3_scan_swap.odb
 $(RESULTS)/4_power.odb: $(RESULTS)/4_power.stamp
 	$(call run_stage,4_power,power)
 
-# 5 placement: global placement, scan chains, detailed placement
+# 5 placement: global placement, spare cells, scan chains, detailed placement
 $(RESULTS)/5_1_gplace.stamp: FORCE $(RESULTS)/4_power.odb $(FUNC_SDC) $(SLOW_LIB) $(SRAM_LIB_RUN)
 	@$(call stamp,$(PLACE_SETTINGS),flow/global_place.tcl flow/views.tcl)
 $(RESULTS)/5_1_gplace.odb: $(RESULTS)/5_1_gplace.stamp
 	$(call run_stage,5_1_gplace,global_place)
 
-$(RESULTS)/5_2_stitch.stamp: FORCE $(RESULTS)/5_1_gplace.odb $(RTL_SOURCES)
-	@$(call stamp,$(STITCH_SETTINGS),flow/scan_stitch.tcl)
+$(RESULTS)/5_1_spares.stamp: FORCE $(RESULTS)/5_1_gplace.odb $(SPARE_KEEPOUT)
+	@$(call stamp,$(SPARE_SETTINGS),flow/spares.tcl flow/clock_root.tcl)
+$(RESULTS)/5_1_spares.odb: $(RESULTS)/5_1_spares.stamp
+	$(call run_stage,5_1_spares,spares)
+
+$(RESULTS)/5_2_stitch.stamp: FORCE $(RESULTS)/5_1_spares.odb $(RTL_SOURCES)
+	@$(call stamp,$(STITCH_SETTINGS),flow/scan_stitch.tcl flow/clock_root.tcl)
 $(RESULTS)/5_2_stitch.odb: $(RESULTS)/5_2_stitch.stamp
 	$(call run_stage,5_2_stitch,scan_stitch)
 

@@ -10,6 +10,7 @@ from common import CheckError, read_text, run, verdict
 CHECK = "sizes"
 FILLERS = re.compile(r"__(fill|decap)_")
 PHYSICAL_ONLY = re.compile(r"__(fill|decap|tapvpwrvgnd|diode)_")
+SPARE = re.compile(r"spare_\d+_\d+_")
 
 
 def arguments():
@@ -135,7 +136,11 @@ def main():
 
     start = utilization(floorplan, macros)
     end = utilization(final, macros)
-    cells = sum(1 for _, master, placed in final.components if counted(master, placed, macros))
+    # Spare cells serve later changes and are counted apart from the logic
+    spares = sum(1 for name, master, placed in final.components
+                 if counted(master, placed, macros) and SPARE.match(name))
+    cells = sum(1 for name, master, placed in final.components
+                if counted(master, placed, macros) and not SPARE.match(name))
     ratio = cells / planned
     width, height = final.die[2] - final.die[0], final.die[3] - final.die[1]
     aspect = width / height
@@ -147,7 +152,7 @@ def main():
     if abs(aspect - options.aspect) > 0.001 * options.aspect:
         problems.append(f"the die ratio is {aspect:.4f}, not {options.aspect:g}")
     summary = (f"cells, taps and SRAMs fill {start:.1f}% of the core at the floorplan and {end:.1f}% at the end; "
-               f"{cells} placed cells, {ratio:.3f} of the planned {planned}; "
+               f"{cells} placed cells, {ratio:.3f} of the planned {planned}, and {spares} spare cells apart; "
                f"die {width:.1f} um by {height:.1f} um, ratio {aspect:.3f}")
     if problems:
         return verdict(CHECK, False, summary + "; " + "; ".join(problems))

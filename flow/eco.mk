@@ -9,6 +9,9 @@ include tools/eco_layout.mk
 BASE ?= build/rmap
 ECO_SRAM_LEF ?= $(BASE)/views/$(SRAM_MASTER).lef
 
+# Names of the base's spare cells (flow/spares.tcl)
+SPARE_PATTERN := spare_[0-9]+_[0-9]+_.*
+
 # Settings of the ECO stage
 # A new cell clears fill ECO_FILL_WINDOW um to each side of its first place,
 # and two rows up and down, to find its legal place there. The stage fails
@@ -21,8 +24,20 @@ ECO_SIZE_SLEW ?= 0.5
 export ECO_FILL_WINDOW ECO_LIMIT ECO_SIZE_SLEW
 ECO_LAYOUT_SETTINGS := $(ECO_SETTINGS) ECO_FILL_WINDOW ECO_LIMIT ECO_SIZE_SLEW ANTENNA_DIODE ANTENNA_MARGIN
 
+# Metal-only revisions
+# Their patch takes spare cells of the base alone, and only the layers of
+# ECO_METAL_LAYERS and the cuts between them are routed again. A mapped gate
+# takes a spare within ECO_REACH um of the pins that it joins.
+ECO_METAL_REVISIONS := rmap_eta_flag
+ECO_METAL_LAYERS ?= met1-met4
+ECO_REACH ?= 150
+SPARE_MAP_CELLS := $(filter-out sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__dlygate4sd3_1 \
+    $(foreach word,$(SPARE_TILE),$(if $(filter sky130%,$(word)),,$(word))),$(SPARE_TILE))
+export ECO_METAL_LAYERS
+
 .PHONY: eco-patch eco-layout eco-equivalence
-.PRECIOUS: $(ECO_BUILD)/%/patch.tcl $(ECO_BUILD)/%/eco.stamp $(ECO_BUILD)/%/final.odb $(ECO_BUILD)/%/final.def \
+.PRECIOUS: $(ECO_BUILD)/%/patch_logic.v $(ECO_BUILD)/%/patch_ports.tsv $(ECO_BUILD)/%/patch_mapped.v \
+    $(ECO_BUILD)/%/metal_patch.tcl $(ECO_BUILD)/%/patch.tcl $(ECO_BUILD)/%/eco.stamp $(ECO_BUILD)/%/final.odb $(ECO_BUILD)/%/final.def \
     $(ECO_BUILD)/%/final.v $(ECO_BUILD)/%/final.gds
 eco-patch: $(foreach revision,$(ECO),$(ECO_BUILD)/$(revision)/patch.tcl)
 eco-layout: $(foreach revision,$(ECO),$(ECO_BUILD)/$(revision)/final.gds)
@@ -32,7 +47,8 @@ eco-equivalence: $(foreach revision,$(ECO),eco-equivalence-$(revision))
 $(ECO_BUILD)/%/patch.tcl: $(ECO_BUILD)/%/synth.v $(BASE)/synth.v $(BASE)/final.v $(BASE)/final.def flow/eco_patch.py \
     flow/eco_netlist.py $(SLOW_LIB) $(SRAM_LIB_RUN)
 	python3 flow/eco_patch.py --base-synth $(BASE)/synth.v --new-synth $< --routed $(BASE)/final.v \
-	    --def $(BASE)/final.def --liberty $(SLOW_LIB) $(SRAM_LIB_RUN) --patch $@.new --report $(@D)/patch.rpt \
+	    --def $(BASE)/final.def --liberty $(SLOW_LIB) $(SRAM_LIB_RUN) --spare-cells '$(SPARE_PATTERN)' \
+	    --patch $@.new --report $(@D)/patch.rpt \
 	    > $(@D)/patch.log 2>&1 || { tail -30 $(@D)/patch.log; exit 1; }
 	mv $@.new $@
 	grep -E '^(cells added|[0-9]+ endpoints compared)' $(@D)/patch.rpt
@@ -54,6 +70,53 @@ $(ECO_BUILD)/%/final.odb: $(ECO_BUILD)/%/eco.stamp
 	cat $(@D)/eco_counts.txt
 
 $(ECO_BUILD)/%/final.def $(ECO_BUILD)/%/final.v: $(ECO_BUILD)/%/final.odb ;
+
+# Metal-only: the patch's gates mapped onto the spare kinds, each gate and new
+# flip-flop on a spare, the edits on the base, the touched nets routed with
+# every other wire held, and their wires spliced into the base's DEF
+$(ECO_BUILD)/%/patch_logic.v $(ECO_BUILD)/%/patch_ports.tsv &: $(ECO_BUILD)/%/patch.tcl flow/eco_spares.py $(SLOW_LIB)
+	python3 flow/eco_spares.py logic --patch $< --liberty $(SLOW_LIB) --out $(@D)/patch_logic.v \
+	    --ports $(@D)/patch_ports.tsv
+
+$(ECO_BUILD)/%/patch_mapped.v: $(ECO_BUILD)/%/patch_logic.v $(SPARE_MAP_SCRIPT) $(SLOW_LIB)
+	$(call spare_map,$<,$@,$(SPARE_MAP_CELLS))
+
+$(ECO_BUILD)/%/metal_patch.tcl: $(ECO_BUILD)/%/patch_mapped.v $(ECO_BUILD)/%/patch_ports.tsv $(ECO_BUILD)/%/patch.tcl \
+    $(BASE)/final.def flow/eco_spares.py
+	python3 flow/eco_spares.py assign --patch $(@D)/patch.tcl --mapped $< --ports $(@D)/patch_ports.tsv \
+	    --liberty $(SLOW_LIB) --def $(BASE)/final.def --lef $(LAYOUT_CELL_LEF) --reach $(ECO_REACH) \
+	    --out $@.new --report $(@D)/metal_patch.rpt || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+ECO_METAL_FINALS := $(foreach revision,$(ECO_METAL_REVISIONS),$(ECO_BUILD)/$(revision)/final.odb)
+
+$(ECO_METAL_FINALS:final.odb=metal.stamp): $(ECO_BUILD)/%/metal.stamp: FORCE $(BASE)/final.odb $(BASE)/final.def \
+    $(ECO_BUILD)/%/metal_patch.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIB_RUN) $(ECO_SRAM_LEF)
+	@$(call stamp,ECO_METAL_LAYERS LAYER_ADJUSTMENTS SIGNAL_LAYERS CLOCK_LAYERS,flow/eco_metal.tcl \
+	    flow/eco_metal_route.tcl flow/eco_splice.py flow/eco_metal_final.tcl flow/corners.tcl flow/routed_edits.tcl \
+	    $(RC_RULES_MAX) $(RC_RULES_MIN)) 'BASE=$(BASE)'
+
+$(ECO_METAL_FINALS): $(ECO_BUILD)/%/final.odb: $(ECO_BUILD)/%/metal.stamp
+	@echo "$(@D)/metal"
+	@start=$$(date +%s); \
+	RESULTS=$(@D) ECO_BASE=$(BASE) ECO_METAL_PATCH=$(@D)/metal_patch.tcl SRAM_LEF_RUN=$(ECO_SRAM_LEF) \
+	    $(call eco_layout_stage,metal_patch,eco_metal,$(@D)) > $(@D)/metal_patch.log 2>&1 \
+	    || { tail -40 $(@D)/metal_patch.log; exit 1; }; \
+	rm -f $(@D)/released_nets.txt; \
+	for try in 1 2 3; do \
+	    RESULTS=$(@D) SRAM_LEF_RUN=$(ECO_SRAM_LEF) \
+	        $(call eco_layout_stage,metal_route,eco_metal_route,$(@D)) > $(@D)/metal_route_$$try.log 2>&1 \
+	        && break; \
+	    grep -h 'eco_metal_route' $(@D)/metal_route_$$try.log; \
+	    test $$try -lt 3 || exit 1; \
+	done; \
+	cat $(@D)/touched_nets.txt $$(ls $(@D)/released_nets.txt 2>/dev/null) > $(@D)/routed_nets.txt; \
+	python3 flow/eco_splice.py $(@D)/1_patch.def $(@D)/2_route.def $(@D)/routed_nets.txt $(@D)/final.def || exit 1; \
+	RESULTS=$(@D) SRAM_LEF_RUN=$(ECO_SRAM_LEF) \
+	    $(call eco_layout_stage,metal_final,eco_metal_final,$(@D)) > $(@D)/metal_final.log 2>&1 \
+	    || { tail -40 $(@D)/metal_final.log; exit 1; }; \
+	echo "elapsed_s $$(( $$(date +%s) - start ))" | tee -a $(@D)/metal_final.log
+	grep -E '^eco_metal' $(@D)/metal_patch.log
 
 $(ECO_BUILD)/%/final.gds: $(ECO_BUILD)/%/final.def flow/gds.py $(ECO_SRAM_LEF)
 	klayout -zz -r flow/gds.py -rd def_file=$(abspath $<) -rd out=$(abspath $@) \

@@ -137,9 +137,10 @@ class Netlist:
     Every pin is taken bit by bit, so a bus pin connected to {a, b} gives
     pins name[1] and name[0]."""
 
-    def __init__(self, path, library, top=None):
+    def __init__(self, path, library, top=None, skip=None):
         self.path = path
         self.library = library
+        self.skip = re.compile(skip) if skip else None
         self.instances = {}
         self.ports = {}
         self._read(path, top)
@@ -303,7 +304,7 @@ class Netlist:
                 self._next()
         self._expect(")")
         self._expect(";")
-        if pins:
+        if pins and not (self.skip and self.skip.fullmatch(name)):
             self.instances[name] = (master, pins)
 
     # connectivity

@@ -47,6 +47,8 @@ def arguments():
     parser.add_argument("--scan-ports", default="scan_out*",
                         help="output ports that the scan chains drive in the layout alone")
     parser.add_argument("--inverter", default="sky130_fd_sc_hd__inv_1")
+    parser.add_argument("--spare-cells", default=None,
+                        help="regular expression of the routed netlist's spare cells, which carry no logic")
     return parser.parse_args()
 
 
@@ -195,7 +197,7 @@ def main():
     library = Library(options.liberty)
     base = Netlist(options.base_synth, library)
     new = Netlist(options.new_synth, library)
-    routed = Netlist(options.routed, library)
+    routed = Netlist(options.routed, library, skip=options.spare_cells)
     locations = read_locations(options.def_file) if options.def_file else {}
     report.say(f"base synthesis {options.base_synth}: {len(base.instances)} cells")
     report.say(f"new synthesis {options.new_synth}: {len(new.instances)} cells")

@@ -1,42 +1,14 @@
 # Scan chains of rmap, stitched by location after global placement
 
 set results $::env(RESULTS)
-read_db $results/5_1_gplace.odb
+read_db $results/5_1_spares.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set column_width [expr {50 * $units}]
 
-# Clock root of a net, through buffers, inverters and clock gates
-proc clock_root {net} {
-    for {set hop 0} {$hop < 32} {incr hop} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "NULL"} {
-            error "scan_stitch: clock net [$net getName] has no driver"
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {__s?dlclkp_} $master]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {__(clk)?(buf|inv)_} $master]} {
-            set net [[$inst findITerm A] getNet]
-        } else {
-            error "scan_stitch: clock of [$inst getName] passes $master"
-        }
-    }
-    error "scan_stitch: clock net [$net getName] is too deep"
-}
+source flow/clock_root.tcl
 
 # Synchronizer instances, by name from the RTL
 # A flat netlist keeps each instance's name as one part of a flip-flop's name,

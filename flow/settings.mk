@@ -61,6 +61,18 @@ TIE_CELL ?= sky130_fd_sc_hd__conb_1
 SCAN_MAX_FLOPS ?= 1000
 SCAN_BUFFER ?= sky130_fd_sc_hd__buf_2
 
+# Spare cells
+# One tile in every bin of SPARE_BIN um whose standard cells cover at least
+# SPARE_MIN_COVER of it after global placement, clear of the boxes that
+# overflowed at the base's global route (Tatoosh-RMAP specification, section
+# Spare cells).
+SPARE_BIN ?= 100
+SPARE_MIN_COVER ?= 0.05
+SPARE_KEEPOUT ?= flow/spare_keepout.csv
+SPARE_TILE ?= sky130_fd_sc_hd__sdfxtp_1 1 sky130_fd_sc_hd__mux2_2 2 sky130_fd_sc_hd__conb_1 1 \
+    sky130_fd_sc_hd__nand2_2 2 sky130_fd_sc_hd__nor2_2 2 sky130_fd_sc_hd__a21oi_2 2 sky130_fd_sc_hd__o21ai_2 2 \
+    sky130_fd_sc_hd__xnor2_1 1 sky130_fd_sc_hd__inv_2 2 sky130_fd_sc_hd__buf_4 2 sky130_fd_sc_hd__dlygate4sd3_1 1
+
 # Clock tree
 # The skew bound keeps the registers on port paths well inside sign-off's
 # window around the mean arrival, and stops the tree builder from spending

@@ -1,0 +1,425 @@
+#!/usr/bin/env python3
+"""Metal-only form of an ECO patch, built from the spare cells of the routed base.
+
+  eco_spares.py logic --patch P --out LOGIC.v --ports PORTS.tsv
+      the patch's new gates as one module of library cells, for synthesis to
+      map onto the spare kinds
+  eco_spares.py assign --patch P --mapped MAPPED.v --ports PORTS.tsv --def BASE.def --lef LEF..
+      --reach UM --out METAL.tcl --report REPORT
+      each mapped cell and new flip-flop on the nearest free spare of its kind
+"""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+SPARE = re.compile(r"^spare_(\d+)_(\d+)_([a-z0-9]+)_(\d+)$")
+KIND = re.compile(r"__([a-z0-9]+?)(?:_\d+)?$")
+
+
+def words(text):
+    """Words of a Tcl command line: braced, or bare."""
+    result = []
+    index = 0
+    while index < len(text):
+        if text[index].isspace():
+            index += 1
+        elif text[index] == "{":
+            depth = 0
+            for end in range(index, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+            else:
+                raise ValueError(f"unbalanced braces: {text}")
+            result.append(text[index + 1:end])
+            index = end + 1
+        else:
+            end = index
+            while end < len(text) and not text[end].isspace():
+                end += 1
+            result.append(text[index:end])
+            index = end
+    return result
+
+
+def braced(name):
+    return name if re.fullmatch(r"[\w.]+", name) else "{" + name + "}"
+
+
+class Patch:
+    def __init__(self, path):
+        self.flops = {}          # name: (master, clock)
+        self.cells = {}          # name: (master, {pin: net})
+        self.new_nets = []
+        self.connects = []       # (instance, pin, net) in order
+        for number, line in enumerate(open(path), 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            command, *rest = words(line)
+            if command == "eco_add_flop":
+                self.flops[rest[0]] = (rest[1], rest[2])
+            elif command == "eco_add_net":
+                self.new_nets.append(rest[0])
+            elif command == "eco_add_cell":
+                pins = words(rest[2])
+                self.cells[rest[0]] = (rest[1], dict(zip(pins[0::2], pins[1::2])))
+            elif command == "eco_connect":
+                self.connects.append(tuple(rest))
+            else:
+                sys.exit(f"eco_spares: {path}:{number}: no metal-only form for {command}")
+
+
+def read_liberty_functions(paths):
+    """Output pins of each cell of the Liberty files, with their functions."""
+    functions = defaultdict(dict)
+    for path in paths:
+        cell = pin = None
+        direction = None
+        for line in open(path):
+            match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+            if match:
+                cell, pin = match.group(1), None
+                continue
+            match = re.match(r"\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+            if match:
+                pin, direction = match.group(1), None
+                continue
+            match = re.match(r"\s*direction\s*:\s*\"?(\w+)\"?", line)
+            if match and cell and pin:
+                direction = match.group(1)
+                if direction == "output":
+                    functions[cell].setdefault(pin, None)
+                continue
+            match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+            if match and cell and pin and direction == "output":
+                functions[cell][pin] = match.group(1)
+    return functions
+
+
+def verilog_expression(function, pins, name_of):
+    """A Liberty function as a Verilog expression of the nets on its pins."""
+    def replace(match):
+        return name_of(pins[match.group(0)])
+    text = re.sub(r"\b[A-Za-z_]\w*\b", replace, function)
+    return text.replace("!", "~").replace("*", "&").replace("+", "|")
+
+
+def logic(args):
+    patch = Patch(args.patch)
+    functions = read_liberty_functions(args.liberty)
+    driven = {}
+    read = defaultdict(list)
+    for name, (master, pins) in patch.cells.items():
+        for pin, net in pins.items():
+            if pin in functions[master]:
+                driven[net] = name
+            else:
+                read[net].append(name)
+    used_outside = {net for instance, pin, net in patch.connects}
+    inputs = sorted(net for net in read if net not in driven)
+    ports = [("input", f"in_{index}", net) for index, net in enumerate(inputs)]
+    ports += [("output", f"out_{index}", net)
+              for index, net in enumerate(sorted(net for net in driven if net in used_outside))]
+    port_of = {net: port for direction, port, net in ports}
+    wires = {net: f"w_{index}" for index, net in enumerate(sorted(set(driven) - set(port_of)))}
+
+    with open(args.ports, "w") as handle:
+        handle.write("direction\tport\tnet\n")
+        for direction, port, net in ports:
+            handle.write(f"{direction}\t{port}\t{net}\n")
+    with open(args.out, "w") as handle:
+        handle.write("// Gates of the patch, written by flow/eco_spares.py\n")
+        handle.write(f"module patch_logic ({', '.join(port for _, port, _ in ports)});\n")
+        for direction, port, net in ports:
+            handle.write(f"  {direction} {port};\n")
+        for net, wire in wires.items():
+            handle.write(f"  wire {wire};\n")
+        def name_of(net):
+            return port_of.get(net) or wires[net]
+        for name, (master, pins) in sorted(patch.cells.items()):
+            for pin, function in sorted(functions[master].items()):
+                if function is None:
+                    sys.exit(f"eco_spares: {master} has no function on {pin}")
+                if pin in pins:
+                    handle.write(f"  assign {name_of(pins[pin])} = {verilog_expression(function, pins, name_of)};"
+                                 f"  // {name} {master}\n")
+        handle.write("endmodule\n")
+    print(f"eco_spares: {len(patch.cells)} gates, {len(inputs)} inputs, "
+          f"{len(ports) - len(inputs)} outputs, {len(patch.flops)} flip-flops")
+
+
+class Layout:
+    """Places, masters and net pins of the base's DEF."""
+
+    def __init__(self, def_path, lef_paths):
+        self.widths = {}
+        for path in lef_paths:
+            macro = None
+            for line in open(path):
+                match = re.match(r"\s*MACRO\s+(\S+)", line)
+                if match:
+                    macro = match.group(1)
+                match = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+                if match and macro:
+                    self.widths[macro] = (float(match.group(1)), float(match.group(2)))
+        self.places = {}
+        self.masters = {}
+        self.pins = defaultdict(list)
+        self.net_of = {}
+        section = None
+        net = None
+        collecting = False
+        for line in open(def_path):
+            stripped = line.strip()
+            if stripped.startswith("COMPONENTS "):
+                section = "components"
+                continue
+            if stripped.startswith("NETS "):
+                section = "nets"
+                continue
+            if stripped.startswith("END "):
+                section = None
+                continue
+            if section == "components":
+                match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", stripped)
+                if match:
+                    name, master = match.group(1), match.group(2)
+                    width, height = self.widths.get(master, (0.0, 0.0))
+                    self.masters[name] = master
+                    self.places[name] = (int(match.group(3)) / 1000 + width / 2,
+                                         int(match.group(4)) / 1000 + height / 2)
+            elif section == "nets":
+                if stripped.startswith("- "):
+                    net = stripped.split()[1]
+                    collecting = True
+                    stripped = stripped[2 + len(net):]
+                if collecting and net:
+                    head = stripped.split("+")[0]
+                    for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                        self.pins[net].append((instance, pin))
+                        self.net_of[(instance, pin)] = net
+                    if "+" in stripped or stripped.endswith(";"):
+                        collecting = False
+
+    def point(self, net, skip=()):
+        places = [self.places[instance] for instance, pin in self.pins.get(net, ())
+                  if instance in self.places and instance not in skip
+                  and not self.masters[instance].startswith("sky130_sram")]
+        if not places:
+            return None
+        return (sum(x for x, y in places) / len(places), sum(y for x, y in places) / len(places))
+
+
+def read_mapped(path):
+    """Cells and assigns of the mapped netlist."""
+    text = open(path).read()
+    text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"\(\*.*?\*\)", "", text, flags=re.S)
+    cells = []
+    assigns = []
+    for statement in text.split(";"):
+        statement = " ".join(statement.split())
+        match = re.match(r"assign (\S+) = (\S+)$", statement)
+        if match:
+            assigns.append((match.group(1), match.group(2)))
+            continue
+        match = re.match(r"(sky130_\w+) (\S+) \((.*)\)$", statement)
+        if match:
+            pins = dict(re.findall(r"\.(\w+)\(\s*([^()\s]*)\s*\)", match.group(3)))
+            cells.append((match.group(2), match.group(1), pins))
+    return cells, assigns
+
+
+def assign(args):
+    patch = Patch(args.patch)
+    layout = Layout(args.def_file, args.lef)
+    ports = {}
+    for line in open(args.ports).readlines()[1:]:
+        direction, port, net = line.rstrip("\n").split("\t")
+        ports[port] = net
+    cells, assigns = read_mapped(args.mapped)
+    functions = read_liberty_functions(args.liberty)
+
+    # Nets of the mapped logic, by the patch's names
+    def patch_net(name):
+        name = name.lstrip("\\")
+        if name in ports:
+            return ports[name]
+        return f"{args.prefix}_net_{name.strip('_')}"
+
+    alias = {}
+    for left, right in assigns:
+        if re.fullmatch(r"1'b[01]", right):
+            sys.exit(f"eco_spares: the mapped logic ties {left} to {right}, which no spare serves here")
+        alias[patch_net(left)] = patch_net(right)
+
+    # Free spares by kind
+    free = defaultdict(list)
+    for name, master in layout.masters.items():
+        match = SPARE.match(name)
+        if match and match.group(3) != "tie":
+            free[match.group(3)].append(name)
+    spare_q = {}
+    for name in free.get("sdfxtp", []):
+        spare_q[name] = layout.net_of.get((name, "Q"))
+
+    # Nodes: the new flip-flops, then the mapped gates
+    nodes = []
+    for name, (master, clock) in sorted(patch.flops.items()):
+        pins = {}
+        for instance, pin, net in patch.connects:
+            if instance == name:
+                pins[pin] = net
+        if clock.strip("{}") != "core_clk":
+            sys.exit(f"eco_spares: {name} is clocked from {clock}, for which the plan holds no spare here")
+        nodes.append({"name": name, "kind": "sdfxtp", "pins": pins, "flop": True})
+    for name, master, pins in cells:
+        match = KIND.search(master)
+        nodes.append({"name": name, "kind": match.group(1), "master": master,
+                      "pins": {pin: alias.get(patch_net(net), patch_net(net)) for pin, net in pins.items()},
+                      "outputs": set(functions[master]), "flop": False})
+
+    # Places: each node goes to the nearest free spare of its kind, measured
+    # from the mean of the points of its nets. A net's point is the mean of
+    # its pins on base cells and on spares already taken.
+    taken = {}
+    positions = {}
+    net_points = defaultdict(list)
+    for node in nodes:
+        for net in node["pins"].values():
+            point = layout.point(net)
+            if point:
+                net_points[net].append(point)
+    for instance, pin, net in patch.connects:
+        if instance in layout.places:
+            net_points[net].append(layout.places[instance])
+
+    def target(node):
+        points = []
+        for net in node["pins"].values():
+            if net_points[net]:
+                xs, ys = zip(*net_points[net])
+                points.append((sum(xs) / len(xs), sum(ys) / len(ys)))
+        if not points:
+            return None, 0
+        return (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points)), len(points)
+
+    report = []
+    failures = []
+    waiting = list(nodes)
+    while waiting:
+        ranked = []
+        for node in waiting:
+            point, known = target(node)
+            ranked.append((known == 0, not node["flop"], -known, node["name"], point, node))
+        ranked.sort(key=lambda item: item[:4])
+        point, node = ranked[0][4:]
+        if point is None:
+            failures.append(f"{node['name']}: no pin of it has a place")
+            waiting.remove(node)
+            continue
+        choices = [(abs(layout.places[spare][0] - point[0]) + abs(layout.places[spare][1] - point[1]), spare)
+                   for spare in free[node["kind"]]]
+        if not choices:
+            failures.append(f"{node['name']}: no free spare {node['kind']}")
+            waiting.remove(node)
+            continue
+        distance, spare = min(choices)
+        free[node["kind"]].remove(spare)
+        taken[node["name"]] = spare
+        positions[node["name"]] = layout.places[spare]
+        for net in node["pins"].values():
+            net_points[net].append(layout.places[spare])
+        report.append((node["name"], node["kind"], spare, distance, point))
+        if distance > args.reach:
+            failures.append(f"{node['name']}: nearest free spare {spare} is {distance:.0f} um away")
+        waiting.remove(node)
+
+    # The new flip-flops' outputs are the spares' own outputs, which already
+    # drive the next scan input
+    renamed = {}
+    for node in nodes:
+        if node["flop"] and node["name"] in taken and "Q" in node["pins"]:
+            renamed[node["pins"]["Q"]] = spare_q[taken[node["name"]]]
+
+    def final(net):
+        net = alias.get(net, net)
+        return renamed.get(net, net)
+
+    new_nets = set()
+    for node in nodes:
+        if not node["flop"]:
+            for pin, net in node["pins"].items():
+                if net not in layout.pins and net not in renamed:
+                    new_nets.add(final(net))
+    for instance, pin, net in patch.connects:
+        if final(net) not in layout.pins:
+            new_nets.add(final(net))
+
+    with open(args.out, "w") as handle:
+        handle.write(f"# Metal-only patch from {args.patch} on the spare cells, written by flow/eco_spares.py\n")
+        for net in sorted(new_nets):
+            handle.write(f"eco_add_net {braced(net)}\n")
+        for node in nodes:
+            if node["name"] not in taken:
+                continue
+            pins = {pin: final(net) for pin, net in node["pins"].items() if not (node["flop"] and pin == "Q")}
+            listed = " ".join(f"{pin} {braced(net)}" for pin, net in sorted(pins.items()))
+            handle.write(f"eco_use_spare {braced(taken[node['name']])} {{{listed}}} {braced(node['name'])}\n")
+        for instance, pin, net in patch.connects:
+            if instance in patch.flops:
+                continue
+            handle.write(f"eco_connect {braced(instance)} {pin} {braced(final(net))}\n")
+
+    with open(args.report, "w") as handle:
+        by_kind = defaultdict(int)
+        for name, kind, spare, distance, point in report:
+            by_kind[kind] += 1
+        handle.write(f"patch gates {len(patch.cells)}, flip-flops {len(patch.flops)}; "
+                     f"mapped gates {len(cells)}, assigns {len(assigns)}\n")
+        handle.write("spares taken by kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(by_kind.items()))
+                     + f"; total {len(report)}\n")
+        if report:
+            distances = sorted(item[3] for item in report)
+            handle.write(f"distance to the pins joined: median {distances[len(distances) // 2]:.0f} um, "
+                         f"largest {distances[-1]:.0f} um, reach {args.reach:.0f} um\n")
+        handle.write(f"new nets {len(new_nets)}, base pins moved {len(patch.connects) - sum(1 for c in patch.connects if c[0] in patch.flops)}\n")
+        for name, kind, spare, distance, point in report:
+            handle.write(f"  {kind:8s} {spare:26s} {distance:6.1f} um  for {name}\n")
+        for failure in failures:
+            handle.write(f"error: {failure}\n")
+    print(open(args.report).read().split("  ")[0].rstrip())
+    if failures:
+        for failure in failures:
+            print(f"eco_spares: {failure}")
+        sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    commands = parser.add_subparsers(dest="command", required=True)
+    first = commands.add_parser("logic")
+    first.add_argument("--patch", required=True)
+    first.add_argument("--liberty", nargs="+", required=True)
+    first.add_argument("--out", required=True)
+    first.add_argument("--ports", required=True)
+    second = commands.add_parser("assign")
+    second.add_argument("--patch", required=True)
+    second.add_argument("--mapped", required=True)
+    second.add_argument("--ports", required=True)
+    second.add_argument("--liberty", nargs="+", required=True)
+    second.add_argument("--def", dest="def_file", required=True)
+    second.add_argument("--lef", nargs="+", required=True)
+    second.add_argument("--reach", type=float, required=True)
+    second.add_argument("--prefix", default="metal")
+    second.add_argument("--out", required=True)
+    second.add_argument("--report", required=True)
+    args = parser.parse_args()
+    {"logic": logic, "assign": assign}[args.command](args)
+
+
+if __name__ == "__main__":
+    main()
