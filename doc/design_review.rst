@@ -13,7 +13,10 @@ specification's section Revisions and the interface's revision rows. For them
 the fix column gives the change that the plan needs, since the revisions are
 not built yet. Their figures come from a directed simulation of the base RTL
 (frozen at d788134) and from the routed base of r05 (layout of commit
-2ebbf3c), timed at the slow corner on the layout tool's extraction.
+2ebbf3c), timed at the slow corner on the layout tool's extraction. The rows
+from P1 on come from a review of the specification's section Spare cells,
+made before any spare-cell script was written, with figures measured on the
+routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +260,203 @@ not built yet. Their figures come from a directed simulation of the base RTL
      - The distance and the repeater count are corrected. The event register
        stays, because the window and the bench are defined with it.
      - none needed beyond the placed timing report of the revision
+   * - P1
+     - The project's equivalence check pairs registers one to one, in CI on
+       the placed netlist and in ``make signoff`` on the routed one, and an
+       unused spare flip-flop has no partner in the RTL. On a three-register
+       netlist with one spare (data input tied low, output into the next scan
+       input) the check stopped with "registers without partner: candidate
+       spare_ff" (no answer, exit 2), and its option for registers that
+       nothing reads is refused while registers are paired. The base would
+       carry about 110 of them.
+     - serious
+     - The netlist copy made for the check drops the unused spare tiles by
+       their name prefix, as it drops taps and fill. That is sound because
+       ``scan_en`` is held at 0 and their outputs reach only scan inputs. A
+       spare that a change takes stays and pairs with its register under its
+       spare name, which the same small case showed.
+     - ``make ci-equivalence`` and the equivalence step of ``make signoff`` on
+       the base with spares, and a small routed case with an unused spare
+       tile that must pass, beside the planted faults of
+       ``make equivalence-bad``
+   * - P2
+     - Step 1 of the metal-only method takes the patch "by the same script",
+       which first matches every register of the routed netlist with one of
+       the base synthesis. A spare flip-flop matches none. With one spare
+       flip-flop and its tie cell added to the routed netlist of release 1.0,
+       the script stopped with "spare_07_03_ff of the routed netlist has no
+       counterpart in the base synthesis". ``rmap_displaced`` keeps the
+       script, so it stops as well.
+     - serious
+     - The script knows spare cells by their name prefix, leaves them out of
+       the comparison between the base synthesis and the routed netlist, and
+       hands them to step 3 as free cells.
+     - ``make eco-patch`` for both revisions on the base with spares
+   * - P3
+     - The range test of ``rmap_eta_flag`` starts on the worst path of the
+       base, the ripple subtraction from ``ETA_BASE`` to lane 3's eta address
+       (+0.428 ns at ss in r11). In release 1.0 the new path from it to the
+       event register made +0.348 ns only with a nor2_8 driving 69 fF, a
+       buf_6 driving 152 fF and an sdfxtp_4, after a first route at -1.133 ns
+       with slews up to 3.77 ns. On the same loads the tile's nor2_2 rises in
+       1.04 ns instead of 0.48 ns (slew 1.2 ns, over the 0.75 ns limit) and
+       its buf_4 is 0.12 ns slower, so the path misses by about 0.3 ns before
+       the longer wires to the tiles count. The reach rule's 0.2 ns also
+       holds only for the NAND and the mux, since 25 fF of wire costs an
+       a21oi_2 0.35 ns and an xnor2_1 0.62 ns at ss. Step 5 repairs before step 6 routes, and the
+       routed result is never timed.
+     - serious
+     - The tile gets drive-4 NAND, NOR and AND-OR gates and a buf_8. Step 3
+       times each patch path at ss with the wires to the chosen tiles before
+       it takes a spare. After the route the stage extracts, times and
+       repeats steps 5 and 6 until setup, hold and slew pass. The section
+       says that ``rmap_eta_flag`` falls back to the ECO of release 1.0
+       (52 instances) if the event path still misses.
+     - the timing report of the metal-only stage
+       (``make eco-layout ECO=rmap_eta_flag``) on the base with spares, then
+       that revision's sign-off run
+   * - P4
+     - A base net that gains a load keeps its driver. Release 1.0's repair of
+       ``rmap_eta_flag`` had to resize two such drivers, _26256_ (a21oi_1 to
+       a21oi_2, which also moved 32 um) and _26315_ (a21boi_0 to a21boi_1),
+       and the path to lane 3's address still lost 0.043 ns. The wire to a
+       spare up to 150 um away is about 28 fF at the routed base's
+       0.19 fF per um, more than the 25.6 fF that an a21boi_0 may drive at ss,
+       and step 5 repairs only the patch's own nets.
+     - serious
+     - Step 3 checks every base net that gains a load against its driver's
+       capacitance limit and the 0.75 ns slew, with the wire to the spare,
+       and otherwise takes the value from another base net with a stronger
+       driver or through a spare buffer at the nearest tile. The stage
+       reports the slack of every base path through a tapped net.
+     - the timing and electrical reports of the metal-only stage of
+       ``rmap_eta_flag``, then that revision's sign-off run
+   * - P5
+     - The sticky status bits lie in the centre strip, whose bins hold 643 to
+       911 um2 of cells (under the 10% cover) and get no tile. At r11's
+       global placement ``status[1]`` and its returned copy have one tile
+       within 150 um, ``status[0]`` three. ``ETA_RANGE`` and its returned
+       copy need two spare flip-flops there. At their 1.0 places the returned
+       copy reaches only the tile of bin (15, 6), 98 um away, which is also
+       the nearest to ``ETA_RANGE`` (122 um), so the stage stops if
+       ``ETA_RANGE`` is placed first. By our count 111 bins qualify at r11's
+       global placement, not 122.
+     - serious
+     - Tiles also go where the late changes are expected, whatever the cover:
+       two spare flip-flops with their gates beside the status bits, which
+       keep room for one more bit (finding R14), and one tile beside each
+       station. Step 3 places first the flip-flop with the fewest free spares
+       in reach.
+     - the spare stage's tile table, checked by ``make check-floorplan`` for
+       two free spare flip-flops within 150 um of the status bits, and the
+       metal-only stage of ``rmap_eta_flag``
+   * - P6
+     - Step 6 holds every other net, but release 1.0's route of the same
+       patch changed 338 nets for 51 patch nets (sign-off's nets_rerouted),
+       moving about 290 neighbours. 22 of its 102 nets span gcells that
+       overflowed in r11's global route (up to 74 each), and 154 of the 251
+       such gcells lie at the south end of the centre strip (x 1316 to
+       1516 um, y under 416 um), which the wires from the input stage to the
+       control station cross. The tile keep-out moves spares, not wires. Each
+       base net that gains or loses a pin (about 40 in the 1.0 patch, up to
+       627 um and 17 pins) is also routed again whole, losing the wires that
+       it was signed off with.
+     - serious
+     - A base net that only gains a load keeps its wires and gets one branch
+       from its nearest wire. The metal-only route of ``rmap_eta_flag`` is
+       tried on the base with spares before that base is released, and the
+       base keeps free tracks through the strip's south end if the trial
+       leaves violations.
+     - the trial metal-only route of ``rmap_eta_flag`` on the base with
+       spares (router violations, nets changed), then its sign-off run
+   * - P7
+     - The section says ``rmap_eta_flag`` lies in three places and uses a few
+       tiles, leaving more than 110. The 1.0 patch spread over 17 bins from
+       x 776 to 2,173 um, and its repair added 19 buffers (five buf_6, one
+       buf_12) in 10 bins, six of them within 70 um of each other in bin
+       (12, 2). With one buf_4 a tile, nearest-free placement leaves six
+       buffers without a spare in reach, and even the best assignment leaves
+       two. The revision takes over 20 of the 111 tiles.
+     - minor
+     - The tile holds two buffers (buf_4 and buf_8), and step 5 may use an
+       inverter pair as a buffer. The reserve is stated from the tiles that
+       the trial of ``rmap_eta_flag`` leaves free.
+     - the spare report of the metal-only stage (tiles taken by kind) on the
+       base with spares
+   * - P8
+     - The 1.0 route of ``rmap_eta_flag`` found 9 and then 5 antenna
+       violations and mended them with jumpers. The metal-only stage has no
+       antenna step, cannot add a diode, and a jumper over a met4 wire would
+       need met5, which is held.
+     - minor
+     - The stage checks antennas after its route, mends by a layer change up
+       to met4 or by a spare buffer beside the gate, and fails if a violation
+       stays.
+     - the stage's own antenna check and the antenna check of the revision's
+       sign-off run
+   * - P9
+     - The size check counts every placed cell but fill, decaps, taps, diodes
+       and SRAMs, so it counts the spares, which the section says are counted
+       apart. r11 has 42,084 such cells, so 1,665 to 1,830 spares leave 351
+       to 186 cells below the ceiling of 44,100, while the tree, hold and
+       slew cells changed by about 1,300 from r05 to r06.
+     - minor
+     - The size check leaves out the spare tiles by name and reports their
+       count on a line of its own.
+     - ``make check-sizes`` on the base with spares, and ``make eco-checks``
+       for each revision
+   * - P10
+     - The sign-off configuration of ``rmap_eta_flag`` excepts its three new
+       registers from the frozen clock tree by name. In the metal-only
+       revision they are spare flip-flops that keep their spare names and
+       were sinks already, so the names match no change and the frozen
+       check's item for unmatched names fails. The table keeps neither
+       placement nor base_layers and lists no held layers, and the revision's
+       folder gets no scan chain table for its own scan check.
+     - minor
+     - The frozen table of the metal-only revision keeps ports, clock_tree,
+       placement, base_layers, pins, pin_order and outline, lists met5 and
+       via4 as held layers, and has no except. The stage copies the base's
+       chain table into the revision's folder.
+     - the frozen check of the ``rmap_eta_flag`` sign-off run and
+       ``make eco-checks ECO=rmap_eta_flag``
+   * - P11
+     - Spares take little room where ``rmap_displaced`` adds its cells (a
+       tile is 129 um2, against about 5,000 um2 of fill in each of the bins
+       that took most of the 1.0 patch), but the ECO's margin under the
+       250-instance rule is 6 (237 added, 7 moved). The spare flip-flops are
+       left free for the tree builder, so the ECO's repair may resize them,
+       and 6 of the 9 cells resized in 1.0 were also moved.
+     - minor
+     - The ECO locks every spare, and the spare flip-flops are marked not to
+       be touched once the base's tree is built.
+     - the eco_instances goal and the frozen check of the ``rmap_displaced``
+       sign-off run on the base with spares
+   * - P12
+     - The requirements keep the frozen design's RTL and scripts as they are,
+       so that make rebuilds the database on which the ECOs are made. The
+       spares add a layout stage after the freeze at d788134 and after
+       release 1.0, so the base of release 1.1 is a new layout, while the
+       sections RTL freeze and Revisions still place the ECOs on the frozen
+       design and quote 52 and 244 instances from the old base. The
+       requirements also ask that every cell serve the function, and the
+       section gives no reason for about 1,700 cells that serve none in the
+       base.
+     - minor
+     - The section states that release 1.1 lays the base out again from the
+       same RTL, names that layout's commit as the start of both revisions,
+       and has the base and both revisions signed off again with the ECO
+       counts measured anew. It gives the spares' reason, the late changes
+       that the requirements announce.
+     - ``make signoff`` from a clean checkout of release 1.1
+   * - P13
+     - The block holds no metal fill and leaves fill to the chip (integration
+       notes, Fill and density). A metal-only stepping changes met1 to met4
+       and their vias inside the block, so the chip's fill over the block
+       must be made again on those layers and kept on li1 and poly. The
+       integration notes do not say so, and the block's DRC, which skips
+       density, cannot show it.
+     - minor
+     - The integration notes list the layers that a metal-only revision
+       changes inside the block and ask the chip to fill them again over it.
+     - none in the block; the chip's DRC with the revision in place
