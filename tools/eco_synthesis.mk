@@ -12,10 +12,10 @@ eco_gatesyn = gatesyn $(TOOLS_DIR)/eco_synth.tcl out $(1) lanes $(LANES) threads
 
 ECO_SYNTH_SCRIPTS := $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/eco_synth.tcl
 
-# $(call spare_map,LOGIC,MAPPED,CELLS) maps a metal-only patch's gates onto the
-# spare kinds alone, for area, with its own proof of the mapping
+# $(call spare_map,LOGIC,MAPPED,CELLS,SDC) maps a metal-only patch's gates onto
+# the spare kinds alone, timed by SDC, with its own proof of the mapping
 SPARE_MAP_SCRIPT := $(TOOLS_DIR)/spare_map.tcl
-spare_map = gatesyn $(SPARE_MAP_SCRIPT) liberty $(SLOW_LIB) in $(1) out $(2) cells "$(3)" \
+spare_map = gatesyn $(SPARE_MAP_SCRIPT) liberty $(SLOW_LIB) in $(1) out $(2) cells "$(3)" sdc $(4) \
     > $(2:.v=.log) 2>&1 || (tail -20 $(2:.v=.log); exit 1); grep -E 'PROOF-001|FLOW-040' $(2:.v=.log)
 
 # The base, built again from the same script and settings to record its

@@ -39,13 +39,14 @@ for port in args.remove_port:
 body, dropped = re.subn(r"^\s*%s\s+\S+\s*\(.*?\)\s*;\s*$\n?" % args.drop_cells, "", body, flags=re.S | re.M)
 
 # Unused spare cells
-# A spare flip-flop's scan input and output stay in its chain, so the output net
-# is kept undriven, which scan_en at 0 makes unread.
+# An unused spare flip-flop's output still feeds the next scan input, which
+# scan_en at 0 leaves unread, so the net is tied low in its place.
 def unused_spare(match):
     pins = dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", match.group(3)))
-    inputs = {pin: net for pin, net in pins.items() if pin not in ("CLK", "SCD", "SCE", "Q", "Q_N", "X", "Y", "HI", "LO")}
+    outputs = ("Q", "Q_N", "X", "Y", "HI", "LO")
+    inputs = {pin: net for pin, net in pins.items() if pin not in ("CLK", "SCD", "SCE") + outputs}
     if inputs and all(re.fullmatch(args.spare_tie, net) for net in inputs.values()):
-        return ""
+        return "".join(f" assign {pins[pin]} = 1'b0;\n" for pin in outputs if pins.get(pin))
     return match.group(0)
 
 

@@ -1,5 +1,5 @@
 # Mapping of an ECO patch's gates onto the spare kinds, with gatesyn
-# Words: liberty FILE in FILE out FILE cells "CELL.."
+# Words: liberty FILE in FILE out FILE cells "CELL.." sdc FILE
 array set option $argv
 
 read_liberty $option(liberty)
@@ -11,7 +11,8 @@ link_design patch_logic
 set_dont_use *
 unset_dont_use $option(cells)
 set_port_buffer -none
+read_sdc $option(sdc)
 
-synthesize -goal area
+synthesize
 write_verilog -noattr $option(out)
 report_cell_usage
