@@ -27,16 +27,19 @@ ECO_LAYOUT_SETTINGS := $(ECO_SETTINGS) ECO_FILL_WINDOW ECO_LIMIT ECO_SIZE_SLEW A
 # Metal-only revisions
 # Their patch takes spare cells of the base alone, and only the layers of
 # ECO_METAL_LAYERS and the cuts between them are routed again. A mapped gate
-# takes a spare within ECO_REACH um of the pins that it joins.
+# takes a spare within ECO_REACH um of the box of the pins that it joins, and a
+# new net with a load further than ECO_BUFFER_LENGTH um from its driver gets a
+# spare buffer.
 ECO_METAL_REVISIONS := rmap_eta_flag
 ECO_METAL_LAYERS ?= met1-met4
 ECO_REACH ?= 150
+ECO_BUFFER_LENGTH ?= 150
 SPARE_MAP_CELLS := $(filter-out sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__dlygate4sd3_1 \
     $(foreach word,$(SPARE_TILE),$(if $(filter sky130%,$(word)),,$(word))),$(SPARE_TILE))
 export ECO_METAL_LAYERS
 
 .PHONY: eco-patch eco-layout eco-equivalence
-.PRECIOUS: $(ECO_BUILD)/%/patch_logic.v $(ECO_BUILD)/%/patch_ports.tsv $(ECO_BUILD)/%/patch_mapped.v \
+.PRECIOUS: $(ECO_BUILD)/%/patch_arrivals.tsv $(ECO_BUILD)/%/patch_logic.v $(ECO_BUILD)/%/patch_ports.tsv $(ECO_BUILD)/%/patch_mapped.v \
     $(ECO_BUILD)/%/metal_patch.tcl $(ECO_BUILD)/%/patch.tcl $(ECO_BUILD)/%/eco.stamp $(ECO_BUILD)/%/final.odb $(ECO_BUILD)/%/final.def \
     $(ECO_BUILD)/%/final.v $(ECO_BUILD)/%/final.gds
 eco-patch: $(foreach revision,$(ECO),$(ECO_BUILD)/$(revision)/patch.tcl)
@@ -78,13 +81,30 @@ $(ECO_BUILD)/%/patch_logic.v $(ECO_BUILD)/%/patch_ports.tsv &: $(ECO_BUILD)/%/pa
 	python3 flow/eco_spares.py logic --patch $< --liberty $(SLOW_LIB) --out $(@D)/patch_logic.v \
 	    --ports $(@D)/patch_ports.tsv
 
-$(ECO_BUILD)/%/patch_mapped.v: $(ECO_BUILD)/%/patch_logic.v $(SPARE_MAP_SCRIPT) $(SLOW_LIB)
-	$(call spare_map,$<,$@,$(SPARE_MAP_CELLS))
+# Arrival of each net that the patch reads, on the base's extracted wires
+$(ECO_BUILD)/%/patch_arrivals.tsv: $(ECO_BUILD)/%/patch_ports.tsv $(BASE)/final.odb flow/eco_arrivals.tcl \
+    flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	RESULTS=$(@D) ECO_BASE=$(BASE) $(call eco_layout_stage,arrivals,eco_arrivals,$(@D)) > $(@D)/arrivals.log 2>&1 \
+	    || { tail -20 $(@D)/arrivals.log; exit 1; }
+
+# The mapping is timed from the base's clock latency at the slow corner, and
+# leaves ECO_WIRE_MARGIN ns of the cycle to the wires between the tiles.
+ECO_CLOCK_PERIOD ?= 12.475
+ECO_CLOCK_LATENCY ?= 4.4
+ECO_WIRE_MARGIN ?= 2.0
+
+$(ECO_BUILD)/%/patch_mapped.v: $(ECO_BUILD)/%/patch_logic.v $(ECO_BUILD)/%/patch_arrivals.tsv $(SPARE_MAP_SCRIPT) \
+    $(SLOW_LIB) flow/eco_spares.py
+	python3 flow/eco_spares.py sdc --ports $(@D)/patch_ports.tsv --arrivals $(@D)/patch_arrivals.tsv \
+	    --period $(ECO_CLOCK_PERIOD) --latency $(ECO_CLOCK_LATENCY) --wire-margin $(ECO_WIRE_MARGIN) \
+	    --out $(@D)/patch_mapped.sdc
+	$(call spare_map,$<,$@,$(SPARE_MAP_CELLS),$(@D)/patch_mapped.sdc)
 
 $(ECO_BUILD)/%/metal_patch.tcl: $(ECO_BUILD)/%/patch_mapped.v $(ECO_BUILD)/%/patch_ports.tsv $(ECO_BUILD)/%/patch.tcl \
     $(BASE)/final.def flow/eco_spares.py
 	python3 flow/eco_spares.py assign --patch $(@D)/patch.tcl --mapped $< --ports $(@D)/patch_ports.tsv \
 	    --liberty $(SLOW_LIB) --def $(BASE)/final.def --lef $(LAYOUT_CELL_LEF) --reach $(ECO_REACH) \
+	    --buffer-length $(ECO_BUFFER_LENGTH) \
 	    --out $@.new --report $(@D)/metal_patch.rpt || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 

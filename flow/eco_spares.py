@@ -334,9 +334,173 @@ def assign(args):
         for net in node["pins"].values():
             net_points[net].append(layout.places[spare])
         report.append((node["name"], node["kind"], spare, distance, point))
-        if distance > args.reach:
-            failures.append(f"{node['name']}: nearest free spare {spare} is {distance:.0f} um away")
         waiting.remove(node)
+
+    # Refinement
+    # The first places follow each gate's own pins, so a chain of new gates can
+    # wander between tiles. Each gate then moves to a free spare of its kind, or
+    # swaps with a gate of its kind, wherever that shortens the wires: for a
+    # net of the base the distance to its nearest pin, since the router joins
+    # the new pin to the nearest wire, and for a new net its half perimeter.
+    base_points = {}
+    new_nets = defaultdict(list)
+    for node in nodes:
+        for pin, net in node["pins"].items():
+            if net in layout.pins:
+                base_points.setdefault(net, [layout.places[instance] for instance, _ in layout.pins[net]
+                                             if instance in layout.places and not SPARE.match(instance)])
+            else:
+                new_nets[net].append(node["name"])
+    fixed_points = defaultdict(list)
+    for instance, pin, net in patch.connects:
+        if instance in layout.places and net in new_nets:
+            fixed_points[net].append(layout.places[instance])
+    by_name = {node["name"]: node for node in nodes}
+
+    def net_cost(net):
+        points = [positions[name] for name in new_nets[net] if name in positions] + fixed_points[net]
+        if len(points) < 2:
+            return 0.0
+        xs, ys = zip(*points)
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    def node_cost(name):
+        x, y = positions[name]
+        cost = 0.0
+        for net in by_name[name]["pins"].values():
+            if net in base_points and base_points[net]:
+                cost += args.base_weight * min(abs(x - px) + abs(y - py) for px, py in base_points[net])
+        return cost
+
+    def cost_of(names):
+        nets = {net for name in names for net in by_name[name]["pins"].values() if net in new_nets}
+        return sum(node_cost(name) for name in names) + sum(net_cost(net) for net in nets)
+
+    moves = 0
+    for sweep in range(args.sweeps):
+        improved = False
+        for name in sorted(taken):
+            kind = by_name[name]["kind"]
+            current = taken[name]
+            holders = {taken[other]: other for other in taken if by_name[other]["kind"] == kind and other != name}
+            best = (1e-6, None)
+            for spare in free[kind] + list(holders):
+                other = holders.get(spare)
+                group = [name] + ([other] if other else [])
+                before = cost_of(group)
+                positions[name] = layout.places[spare]
+                if other:
+                    positions[other] = layout.places[current]
+                after = cost_of(group)
+                positions[name] = layout.places[current]
+                if other:
+                    positions[other] = layout.places[spare]
+                if before - after > best[0]:
+                    best = (before - after, spare)
+            if best[1] is not None:
+                spare = best[1]
+                other = holders.get(spare)
+                if other:
+                    taken[other] = current
+                    positions[other] = layout.places[current]
+                else:
+                    free[kind].remove(spare)
+                    free[kind].append(current)
+                taken[name] = spare
+                positions[name] = layout.places[spare]
+                moves += 1
+                improved = True
+        if not improved:
+            break
+
+    # Reach: each spare against the box of the points that it joins
+    report = []
+    failures = [failure for failure in failures if "spare" not in failure or "no free" in failure]
+    for name in taken:
+        node = by_name[name]
+        points = []
+        for net in node["pins"].values():
+            if net in base_points and base_points[net]:
+                x, y = positions[name]
+                points.append(min(base_points[net], key=lambda point: abs(x - point[0]) + abs(y - point[1])))
+            elif net in new_nets:
+                others = [positions[other] for other in new_nets[net] if other != name and other in positions]
+                others += fixed_points[net]
+                if others:
+                    points.append((sum(x for x, y in others) / len(others), sum(y for x, y in others) / len(others)))
+        x, y = positions[name]
+        points = points or [(x, y)]
+        xs, ys = zip(*points)
+        distance = max(min(xs) - x, 0, x - max(xs)) + max(min(ys) - y, 0, y - max(ys))
+        report.append((name, node["kind"], taken[name], distance, (x, y)))
+        if distance > args.reach:
+            failures.append(f"{name}: its spare {taken[name]} lies {distance:.0f} um outside the box of the pins "
+                            f"that it joins")
+    report.sort(key=lambda item: (item[1], item[2]))
+
+    # Repeaters
+    # Loads that lie more than BUFFER_LENGTH from their net's driver move to a
+    # new net behind a spare buffer. The first buffer is the free one nearest
+    # to a gate that drives, so the drive-2 gate drives only a short wire; a
+    # buffer that drives is followed by one up to twice that length further
+    # on, towards the farthest load, until every load is near its driver.
+    connects = list(patch.connects)
+    repeaters = 0
+    work = sorted(new_nets)
+    while work:
+        net = work.pop(0)
+        members = [name for name in new_nets[net] if name in positions]
+        drivers = [name for name in members
+                   if any(other == net and pin in by_name[name].get("outputs", {"Q"})
+                          for pin, other in by_name[name]["pins"].items())]
+        if len(drivers) != 1:
+            continue
+        driver = drivers[0]
+        x, y = positions[driver]
+
+        def far(point):
+            return abs(point[0] - x) + abs(point[1] - y) > args.buffer_length
+        far_nodes = [name for name in members if name != driver and far(positions[name])]
+        far_fixed = [(instance, pin) for instance, pin, other in connects
+                     if other == net and instance not in patch.flops and instance in layout.places
+                     and far(layout.places[instance])]
+        points = [positions[name] for name in far_nodes] + [layout.places[instance] for instance, pin in far_fixed]
+        if not points:
+            continue
+        if by_name[driver]["kind"] == "buf":
+            farthest = max(points, key=lambda point: abs(point[0] - x) + abs(point[1] - y))
+            span = abs(farthest[0] - x) + abs(farthest[1] - y)
+            share = min(1.0, 2 * args.buffer_length / span)
+            aim = (x + share * (farthest[0] - x), y + share * (farthest[1] - y))
+        else:
+            aim = (x, y)
+        choices = sorted((abs(layout.places[spare][0] - aim[0]) + abs(layout.places[spare][1] - aim[1]), spare)
+                         for spare in free["buf"])
+        if not choices or choices[0][0] > args.reach:
+            failures.append(f"{net}: no free spare buffer within reach of {aim[0]:.0f} {aim[1]:.0f}")
+            continue
+        spare = choices[0][1]
+        free["buf"].remove(spare)
+        repeaters += 1
+        name = f"repeater_{repeaters}"
+        driven = f"{net}_r"
+        by_name[name] = {"name": name, "kind": "buf", "pins": {"A": net, "X": driven}, "outputs": {"X"},
+                         "flop": False}
+        nodes.append(by_name[name])
+        for load in far_nodes:
+            by_name[load]["pins"] = {pin: (driven if other == net else other)
+                                     for pin, other in by_name[load]["pins"].items()}
+        connects = [(instance, pin, driven if other == net and (instance, pin) in far_fixed else other)
+                    for instance, pin, other in connects]
+        taken[name] = spare
+        positions[name] = layout.places[spare]
+        new_nets[net] = [member for member in members if member not in far_nodes] + [name]
+        new_nets[driven] = far_nodes + [name]
+        fixed_points[driven] = [layout.places[instance] for instance, pin in far_fixed]
+        fixed_points[net] = [point for point in fixed_points[net] if point not in fixed_points[driven]]
+        report.append((name, "buf", spare, 0.0, positions[name]))
+        work.append(driven)
+    patch.connects = connects
 
     # The new flip-flops' outputs are the spares' own outputs, which already
     # drive the next scan input
@@ -384,8 +548,9 @@ def assign(args):
                      + f"; total {len(report)}\n")
         if report:
             distances = sorted(item[3] for item in report)
-            handle.write(f"distance to the pins joined: median {distances[len(distances) // 2]:.0f} um, "
+            handle.write(f"distance outside the box of the pins joined: median {distances[len(distances) // 2]:.0f} um, "
                          f"largest {distances[-1]:.0f} um, reach {args.reach:.0f} um\n")
+        handle.write(f"refinement: {moves} moves; repeaters: {repeaters}\n")
         handle.write(f"new nets {len(new_nets)}, base pins moved {len(patch.connects) - sum(1 for c in patch.connects if c[0] in patch.flops)}\n")
         for name, kind, spare, distance, point in report:
             handle.write(f"  {kind:8s} {spare:26s} {distance:6.1f} um  for {name}\n")
@@ -398,9 +563,38 @@ def assign(args):
         sys.exit(1)
 
 
+def constraints(args):
+    """Constraints for the mapping: each input at its arrival on the base, and
+    the outputs due early enough to leave time for the wires to the tiles."""
+    lines = [f"# Written by flow/eco_spares.py from {args.arrivals}",
+             f"create_clock -name core_clk -period {args.period}"]
+    ports = [line.rstrip("\n").split("\t") for line in open(args.ports).readlines()[1:]]
+    arrivals = {}
+    for line in open(args.arrivals).readlines()[1:]:
+        port, net, arrival = line.rstrip("\n").split("\t")
+        arrivals[port] = float(arrival) - args.latency
+    for direction, port, net in ports:
+        if direction == "input":
+            delay = arrivals.get(port, 0.0)
+            # Arrivals past the period come from the shift mode's 40 ns clock
+            if not 0.0 <= delay <= args.period:
+                delay = 0.0
+            lines.append(f"set_input_delay {delay:.3f} -clock core_clk [get_ports {port}]")
+        else:
+            lines.append(f"set_output_delay {args.wire_margin:.3f} -clock core_clk [get_ports {port}]")
+    open(args.out, "w").write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
+    timing = commands.add_parser("sdc")
+    timing.add_argument("--ports", required=True)
+    timing.add_argument("--arrivals", required=True)
+    timing.add_argument("--period", type=float, required=True)
+    timing.add_argument("--latency", type=float, required=True)
+    timing.add_argument("--wire-margin", type=float, required=True)
+    timing.add_argument("--out", required=True)
     first = commands.add_parser("logic")
     first.add_argument("--patch", required=True)
     first.add_argument("--liberty", nargs="+", required=True)
@@ -415,10 +609,15 @@ def main():
     second.add_argument("--lef", nargs="+", required=True)
     second.add_argument("--reach", type=float, required=True)
     second.add_argument("--prefix", default="metal")
+    second.add_argument("--base-weight", type=float, default=2.0,
+                        help="weight of the distance from a spare to the nearest pin of a base net that it reads or drives")
+    second.add_argument("--sweeps", type=int, default=20)
+    second.add_argument("--buffer-length", type=float, default=250.0,
+                        help="distance from a new net's driver to its farthest load above which a spare buffer drives it")
     second.add_argument("--out", required=True)
     second.add_argument("--report", required=True)
     args = parser.parse_args()
-    {"logic": logic, "assign": assign}[args.command](args)
+    {"logic": logic, "assign": assign, "sdc": constraints}[args.command](args)
 
 
 if __name__ == "__main__":
