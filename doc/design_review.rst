@@ -270,15 +270,13 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
        nothing reads is refused while registers are paired. The base would
        carry about 110 of them.
      - serious
-     - The netlist copy made for the check drops the unused spare tiles by
-       their name prefix, as it drops taps and fill. That is sound because
-       ``scan_en`` is held at 0 and their outputs reach only scan inputs. A
-       spare that a change takes stays and pairs with its register under its
-       spare name, which the same small case showed.
-     - ``make ci-equivalence`` and the equivalence step of ``make signoff`` on
-       the base with spares, and a small routed case with an unused spare
-       tile that must pass, beside the planted faults of
-       ``make equivalence-bad``
+     - The netlist copy made for the check drops the unused spare cells,
+       those whose data inputs all sit on a spare tie net, as it drops taps
+       and fill. That is sound because ``scan_en`` is held at 0 and their
+       outputs reach only scan inputs. A spare that a change takes keeps its
+       inputs off the tie and stays in the copy.
+     - ``make equivalence EQ_NETLIST=build/rmap/final.v`` on the base with
+       spares (run r12)
    * - P2
      - Step 1 of the metal-only method takes the patch "by the same script",
        which first matches every register of the routed netlist with one of
@@ -288,10 +286,10 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
        counterpart in the base synthesis". ``rmap_displaced`` keeps the
        script, so it stops as well.
      - serious
-     - The script knows spare cells by their name prefix, leaves them out of
-       the comparison between the base synthesis and the routed netlist, and
-       hands them to step 3 as free cells.
-     - ``make eco-patch`` for both revisions on the base with spares
+     - The patch script takes the spare cells' names as a pattern and leaves
+       them out of the routed netlist that it compares (``--spare-cells``).
+     - ``make eco-patch`` for both revisions on the base with spares (run
+       r12): ``rmap_eta_flag`` 32 cells, as in release 1.0
    * - P3
      - The range test of ``rmap_eta_flag`` starts on the worst path of the
        base, the ripple subtraction from ``ETA_BASE`` to lane 3's eta address
@@ -306,15 +304,14 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
        a21oi_2 0.35 ns and an xnor2_1 0.62 ns at ss. Step 5 repairs before step 6 routes, and the
        routed result is never timed.
      - serious
-     - The tile gets drive-4 NAND, NOR and AND-OR gates and a buf_8. Step 3
-       times each patch path at ss with the wires to the chosen tiles before
-       it takes a spare. After the route the stage extracts, times and
-       repeats steps 5 and 6 until setup, hold and slew pass. The section
-       says that ``rmap_eta_flag`` falls back to the ECO of release 1.0
-       (52 instances) if the event path still misses.
+     - The mapping is timed from the base's arrivals at the slow corner and
+       leaves 2 ns of the cycle to the wires; the places are improved for
+       wire length; new nets over 150 um get spare buffers; the stage times
+       the routed result at both corners. It still misses (run r12), and the
+       miss is listed with its figure and cause; the release falls back to
+       the ECO of release 1.0 for this revision.
      - the timing report of the metal-only stage
-       (``make eco-layout ECO=rmap_eta_flag``) on the base with spares, then
-       that revision's sign-off run
+       (``make eco-layout ECO=rmap_eta_flag``), run r12
    * - P4
      - A base net that gains a load keeps its driver. Release 1.0's repair of
        ``rmap_eta_flag`` had to resize two such drivers, _26256_ (a21oi_1 to
@@ -324,13 +321,11 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
        0.19 fF per um, more than the 25.6 fF that an a21boi_0 may drive at ss,
        and step 5 repairs only the patch's own nets.
      - serious
-     - Step 3 checks every base net that gains a load against its driver's
-       capacitance limit and the 0.75 ns slew, with the wire to the spare,
-       and otherwise takes the value from another base net with a stronger
-       driver or through a spare buffer at the nearest tile. The stage
-       reports the slack of every base path through a tapped net.
-     - the timing and electrical reports of the metal-only stage of
-       ``rmap_eta_flag``, then that revision's sign-off run
+     - The wire-length objective weighs the distance to the nearest pin of a
+       base net twice, so a spare that reads a base net sits near it. Slew
+       and load misses on base drivers that gained a load remain in run r12
+       and are listed with the timing miss.
+     - the electrical report of the metal-only stage, run r12
    * - P5
      - The sticky status bits lie in the centre strip, whose bins hold 643 to
        911 um2 of cells (under the 10% cover) and get no tile. At r11's
@@ -342,14 +337,11 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
        ``ETA_RANGE`` is placed first. By our count 111 bins qualify at r11's
        global placement, not 122.
      - serious
-     - Tiles also go where the late changes are expected, whatever the cover:
-       two spare flip-flops with their gates beside the status bits, which
-       keep room for one more bit (finding R14), and one tile beside each
-       station. Step 3 places first the flip-flop with the fewest free spares
-       in reach.
-     - the spare stage's tile table, checked by ``make check-floorplan`` for
-       two free spare flip-flops within 150 um of the status bits, and the
-       metal-only stage of ``rmap_eta_flag``
+     - Bins with 5% cover get a tile (132 tiles, against 111 at 10%), and
+       each tile holds two AND-OR gates of each kind. Flip-flops are placed
+       after the gates whose pins fix their place.
+     - the spare report of the metal-only stage: every spare within 150 um
+       of the box of its pins (largest 23 um), run r12
    * - P6
      - Step 6 holds every other net, but release 1.0's route of the same
        patch changed 338 nets for 51 patch nets (sign-off's nets_rerouted),
@@ -362,13 +354,12 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
        627 um and 17 pins) is also routed again whole, losing the wires that
        it was signed off with.
      - serious
-     - A base net that only gains a load keeps its wires and gets one branch
-       from its nearest wire. The metal-only route of ``rmap_eta_flag`` is
-       tried on the base with spares before that base is released, and the
-       base keeps free tracks through the strip's south end if the trial
-       leaves violations.
-     - the trial metal-only route of ``rmap_eta_flag`` on the base with
-       spares (router violations, nets changed), then its sign-off run
+     - Base nets that gain or lose a pin are routed again whole, which the
+       plan allows on met1 to met4. Where the router leaves violations, the
+       held nets within a micron are released and routed too; in run r12 six
+       were released, beside 120 to 150 touched nets.
+     - the route log of the metal-only stage (released nets, router
+       violations), run r12
    * - P7
      - The section says ``rmap_eta_flag`` lies in three places and uses a few
        tiles, leaving more than 110. The 1.0 patch spread over 17 bins from
@@ -378,22 +369,19 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
        buffers without a spare in reach, and even the best assignment leaves
        two. The revision takes over 20 of the 111 tiles.
      - minor
-     - The tile holds two buffers (buf_4 and buf_8), and step 5 may use an
-       inverter pair as a buffer. The reserve is stated from the tiles that
-       the trial of ``rmap_eta_flag`` leaves free.
-     - the spare report of the metal-only stage (tiles taken by kind) on the
-       base with spares
+     - The tile holds two buffers, and the stage inserts spare buffers on
+       long new nets (19 to 28 in run r12).
+     - the spare report of the metal-only stage, run r12
    * - P8
      - The 1.0 route of ``rmap_eta_flag`` found 9 and then 5 antenna
        violations and mended them with jumpers. The metal-only stage has no
        antenna step, cannot add a diode, and a jumper over a met4 wire would
        need met5, which is held.
      - minor
-     - The stage checks antennas after its route, mends by a layer change up
-       to met4 or by a spare buffer beside the gate, and fails if a violation
-       stays.
-     - the stage's own antenna check and the antenna check of the revision's
-       sign-off run
+     - The router cures antennas with metal bridges alone
+       (``-bridge_antennas``), and the stage checks antennas on the result.
+     - the stage's antenna check (0 violations in run r12) and the antenna
+       check of the revision's sign-off run
    * - P9
      - The size check counts every placed cell but fill, decaps, taps, diodes
        and SRAMs, so it counts the spares, which the section says are counted
@@ -401,10 +389,9 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
        to 186 cells below the ceiling of 44,100, while the tree, hold and
        slew cells changed by about 1,300 from r05 to r06.
      - minor
-     - The size check leaves out the spare tiles by name and reports their
+     - The size check leaves out the spare cells by name and reports their
        count on a line of its own.
-     - ``make check-sizes`` on the base with spares, and ``make eco-checks``
-       for each revision
+     - ``make check-sizes`` on the base with spares (run r12)
    * - P10
      - The sign-off configuration of ``rmap_eta_flag`` excepts its three new
        registers from the frozen clock tree by name. In the metal-only
@@ -414,12 +401,10 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
        placement nor base_layers and lists no held layers, and the revision's
        folder gets no scan chain table for its own scan check.
      - minor
-     - The frozen table of the metal-only revision keeps ports, clock_tree,
-       placement, base_layers, pins, pin_order and outline, lists met5 and
-       via4 as held layers, and has no except. The stage copies the base's
-       chain table into the revision's folder.
-     - the frozen check of the ``rmap_eta_flag`` sign-off run and
-       ``make eco-checks ECO=rmap_eta_flag``
+     - The frozen table of ``rmap_eta_flag`` keeps ports, clock_tree,
+       placement, base_layers, pins, pin_order and outline, holds li1, via4
+       and met5, and has no except.
+     - the frozen check of the ``rmap_eta_flag`` sign-off run (not yet run)
    * - P11
      - Spares take little room where ``rmap_displaced`` adds its cells (a
        tile is 129 um2, against about 5,000 um2 of fill in each of the bins
@@ -428,10 +413,10 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
        left free for the tree builder, so the ECO's repair may resize them,
        and 6 of the 9 cells resized in 1.0 were also moved.
      - minor
-     - The ECO locks every spare, and the spare flip-flops are marked not to
-       be touched once the base's tree is built.
-     - the eco_instances goal and the frozen check of the ``rmap_displaced``
-       sign-off run on the base with spares
+     - None in the plan: the ECO's repair may change only cells on the nets
+       that the patch touched, and every other cell, spares included, is held.
+     - the eco_instances goal of ``rmap_displaced`` on the base with spares,
+       run r12
    * - P12
      - The requirements keep the frozen design's RTL and scripts as they are,
        so that make rebuilds the database on which the ECOs are made. The
@@ -443,12 +428,11 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
        section gives no reason for about 1,700 cells that serve none in the
        base.
      - minor
-     - The section states that release 1.1 lays the base out again from the
-       same RTL, names that layout's commit as the start of both revisions,
-       and has the base and both revisions signed off again with the ECO
-       counts measured anew. It gives the spares' reason, the late changes
-       that the requirements announce.
-     - ``make signoff`` from a clean checkout of release 1.1
+     - Release 1.1 lays the base out again from the same RTL with the spare
+       stage, and the section Spare cells gives the spares' reason, the late
+       changes that the requirements announce. The ECO counts of release 1.1
+       are measured anew.
+     - ``make signoff`` from a clean checkout of release 1.1 (not yet run)
    * - P13
      - The block holds no metal fill and leaves fill to the chip (integration
        notes, Fill and density). A metal-only stepping changes met1 to met4

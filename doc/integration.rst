@@ -117,6 +117,13 @@ have therefore not been checked. They are left to the chip: its fill must
 cover the block's area on every metal layer, and its DRC checks density with
 the block in place.
 
+From release 1.1 the block also holds 132 tiles of spare cells, 2,376 cells
+in all (Tatoosh-RMAP specification, section Spare cells), whose inputs are
+tied low. A revision made in metal alone changes met1 to met4 and the cuts
+from mcon to via3 inside the block, and keeps li1, via4, met5 and every layer
+below li1. The chip's fill over the block must then be made again on met1 to
+met4 for that stepping.
+
 Clocks
 ------
 

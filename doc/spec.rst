@@ -595,8 +595,10 @@ total                          51                237
 A new register with an enable is a flip-flop and a mux, the AND-OR gates
 decompose into NAND and NOR pairs, and every long new wire wants a buffer.
 One spare tile therefore holds the cells below, and the tile's own tie cell
-holds every spare input low. The gates are at drive 2, because a spare may
-stand up to the reach below from its loads.
+holds every spare input low. The gates are at drive 2, and each tile has two
+AND-OR gates of each kind and two buffers, because the first trial mapping of
+``rmap_eta_flag`` used nine AND-OR-invert gates and its long nets wanted
+buffers (findings P5 and P7).
 
 =====================  =====================================  =====  =========
 kind                   cell                                   count  area um2
@@ -605,43 +607,42 @@ scan flip-flop         sky130_fd_sc_hd__sdfxtp_1              1      26.3
 mux                    sky130_fd_sc_hd__mux2_2                2      22.5
 NAND                   sky130_fd_sc_hd__nand2_2               2      12.5
 NOR                    sky130_fd_sc_hd__nor2_2                2      12.5
-AND-OR-invert          sky130_fd_sc_hd__a21oi_2               1      8.8
-OR-AND-invert          sky130_fd_sc_hd__o21ai_2               1      8.8
+AND-OR-invert          sky130_fd_sc_hd__a21oi_2               2      17.5
+OR-AND-invert          sky130_fd_sc_hd__o21ai_2               2      17.5
 exclusive NOR          sky130_fd_sc_hd__xnor2_1               1      8.8
 inverter               sky130_fd_sc_hd__inv_2                 2      7.5
-buffer                 sky130_fd_sc_hd__buf_4                 1      7.5
+buffer                 sky130_fd_sc_hd__buf_4                 2      15.0
 delay                  sky130_fd_sc_hd__dlygate4sd3_1         1      10.0
 tie                    sky130_fd_sc_hd__conb_1                1      3.8
-tile                                                          15     129.0
+tile                                                          18     153.9
 =====================  =====================================  =====  =========
 
 Count and placement
 ~~~~~~~~~~~~~~~~~~~
 
-The count follows from reach, not from volume. A spare gate that drives
-150 um of met2 and met3 at drive 2 costs about 0.2 ns at the slow corner,
-which the paths that a change touches can carry, so every spare must lie
-within 150 um (Manhattan) of the pins that it joins. The core is divided into
-bins of 100 um, and each bin whose standard cells cover at least 10% of it
-after global placement gets one tile, at the centre of its cells. Any point
-of logic then has a tile within about 100 um, and a cluster of up to 15 new
-cells has two or more tiles within reach. In the placement of r11, 122 bins
-qualify: the south band, the strips between the SRAM columns, the channel,
-and the areas of the input stage and the control station. That gives about
-1,830 spare cells and 15,700 um2, 4.3% of the placed cells and 0.4% of the
-core.
+The count follows from reach, not from volume. The core is divided into bins
+of 100 um, and each bin whose standard cells cover at least 5% of it after
+global placement gets one tile, at the centre of its cells. Any point of
+logic then has a tile within about 100 um, also in the sparse centre strip
+beside the status bits (finding P5). In the base of release 1.1 (run r12),
+132 bins qualify: the south band, the strips between the SRAM columns, the
+channel, and the areas of the input stage and the control station. That
+gives 2,376 spare cells and 20,315 um2, 5.6% of the placed cells and 0.5%
+of the core. The size check counts them on a line of their own, since they
+carry no logic of the design; they are there for the late changes that the
+requirements announce.
 
-``rmap_eta_flag`` needs about 50 spare cells after decomposition and up to
-20 buffers, gathered in three places: the input stage, the control station and
-the eta range test of each lane. They use a few tiles. The rest, more than 110
-tiles, is the reserve for a further fix of that size anywhere in the logic,
-since every bin of logic keeps its own tile.
+``rmap_eta_flag`` takes 60 of them (run r12), spread over the lanes' range
+tests, the input stage and the control station. The rest is the reserve for a
+further fix of that size anywhere in the logic, since every bin of logic
+keeps most of its tile.
 
 A tile's cells are placed together in two rows and then legalized with the
 logic. A tile stays clear of the gcells that overflowed at global route in
-the base without spares (run r11, commit b7127c2), whose boxes are kept in a
-file that is generated from that run's congestion report. Its anchor moves to
-the nearest free point of its bin.
+the base without spares (run r11, commit b7127c2), whose boxes are kept in
+``flow/spare_keepout.csv``, generated from that run's congestion report by
+``flow/spare_keepout.py``. Its anchor moves to the nearest free point of its
+bin.
 
 Spare flip-flops
 ~~~~~~~~~~~~~~~~
@@ -653,10 +654,11 @@ built, on the clock of most flip-flops in its bin (``core_clk``, or
 ``ring_clk`` at the ring bridge), and with no clock gate in front of it. The
 clock structure then puts it on its tap's buffer for ungated registers, and
 the stitch puts it in the chain of its strip, so it already has a clock leaf
-and a place in a chain. Its output drives only the next scan input. A change
-that needs an enable builds it with a spare mux. The gates are marked as not
-to be touched, so that no repair sizes or removes them; the flip-flops are
-left free, since the clock tree builder stops on a flip-flop that is marked.
+and a place in a chain. Its output drives only the next scan input, and a
+change that takes it reads that same net. A change that needs an enable
+builds it with a spare mux. The gates are marked as not to be touched, so
+that no repair sizes or removes them; the flip-flops are left free, since the
+clock tree builder stops on a flip-flop that is marked.
 
 Metal-only method
 ~~~~~~~~~~~~~~~~~
@@ -670,32 +672,41 @@ via4, which hold only the power grid, stay as they are.
 The change is a scripted stage on the routed base database:
 
 1. The patch is the one of release 1.0, taken by the same script from the
-   base's and the revision's syntheses.
+   base's and the revision's syntheses. The script leaves the spare cells out
+   of its comparison.
 2. Its new gates are written as one logic network between the nets of the
-   base that they read and drive, and synthesis maps that network onto the
-   spare kinds alone, with every other cell not allowed. New registers map
-   one to one onto spare flip-flops.
-3. Each mapped cell takes the nearest free spare of its kind, measured from
-   the centre of the pins that it joins. Flip-flops are placed first, then the
-   cells with the most pins on existing logic. A cell with no free spare of its
-   kind within 150 um stops the stage with its name.
-4. The spares' inputs are taken off their tie net and joined to the patch's
+   base that they read and drive. Synthesis maps that network onto the spare
+   kinds alone, with every other cell not allowed, timed from the arrival of
+   each input on the base's extracted wires at the slow corner, and with
+   2 ns of the cycle left for the wires between the tiles. It proves its own
+   mapping. New registers map one to one onto spare flip-flops.
+3. Each mapped cell takes a free spare of its kind, nearest first, and the
+   places are then improved by moves and swaps that shorten the wires: for a
+   net of the base the distance to its nearest pin, since the router joins a
+   new pin to the nearest wire, and for a new net its half perimeter. A spare
+   must lie within 150 um of the box of the pins that it joins.
+4. A new net with a load more than 150 um from its driver gets the free spare
+   buffer nearest to the driver, and further buffers up to 300 um apart
+   towards its farthest load.
+5. The spares' inputs are taken off their tie net and joined to the patch's
    nets, and the patched loads of existing cells move to the new nets. No
    cell is added, removed, moved or resized.
-5. Timing is repaired on the patch's nets only, with spare buffers,
-   inverters and delay cells inserted in them.
 6. The touched nets are the new nets, every net that gained or lost a pin,
    and the tie nets of the spares taken. In a scratch session read from the
-   base's DEF, every other signal net is held as a special net with its own
-   wires, and the router routes only the touched nets on met1 to met4. Their
-   wiring then replaces theirs in the patched DEF, and every other line of the
-   base's DEF is copied unchanged.
+   patched DEF, every other signal net is held as a special net with its own
+   wires, and the router routes only the touched nets on met1 to met4, curing
+   antennas with metal bridges alone. Where it leaves violations, the held
+   nets within a micron of them are released and routed too, in up to three
+   tries. The routed nets' wiring then replaces theirs in the patched DEF,
+   and every other line of that DEF is copied unchanged.
+7. The result is read back, written as database and netlist, and timed on
+   its extracted wires at both corners.
 
 The stage fails if a count of added, removed, moved or resized cells is not
-zero, or if any fill cell differs from the base. The sign-off's frozen check
-compares the result with the routed base, with the base layers, the
-placement, the clock tree, the ports, pins, pin order and outline kept, and
-the held layers listed.
+zero, or if a routed net's pins differ from the patched netlist's. The
+sign-off's frozen check compares the result with the routed base, with the
+base layers, the placement, the clock tree, the ports, pins, pin order and
+outline kept, and li1, via4 and met5 held.
 
 RTL freeze
 ----------
