@@ -1,6 +1,8 @@
 # Layout of the ECO revisions, each on the routed database of the base
 #   make eco-layout ECO=rmap_eta_flag BASE=build/rmap   final.def, final.v and final.gds in build/eco/rmap_eta_flag/
 #   make eco-patch ECO=rmap_eta_flag                    the functional patch alone
+#   make eco-metal ECO=rmap_eta_flag                    the same revision in metal alone, on the base's spare
+#                                                       cells, in build/eco/metal/rmap_eta_flag/
 #   make eco-equivalence ECO=rmap_eta_flag              the routed netlist against the revision's RTL
 # Included after eco/eco.mk, whose revision list, ECO and ECO_BUILD it takes.
 
@@ -21,8 +23,11 @@ ECO_LIMIT ?= 250
 # New cells are sized so that drive resistance times estimated load stays
 # within ECO_SIZE_SLEW ns, below the 0.75 ns limit less the repair's margin.
 ECO_SIZE_SLEW ?= 0.5
-export ECO_FILL_WINDOW ECO_LIMIT ECO_SIZE_SLEW
-ECO_LAYOUT_SETTINGS := $(ECO_SETTINGS) ECO_FILL_WINDOW ECO_LIMIT ECO_SIZE_SLEW ANTENNA_DIODE ANTENNA_MARGIN
+# A new gate takes a free spare cell of its kind that lies within
+# ECO_SPARE_REACH um of its first place.
+ECO_SPARE_REACH ?= 40
+export ECO_FILL_WINDOW ECO_LIMIT ECO_SIZE_SLEW ECO_SPARE_REACH
+ECO_LAYOUT_SETTINGS := $(ECO_SETTINGS) ECO_FILL_WINDOW ECO_LIMIT ECO_SIZE_SLEW ECO_SPARE_REACH ANTENNA_DIODE ANTENNA_MARGIN
 
 # Metal-only revisions
 # Their patch takes spare cells of the base alone, and only the layers of
@@ -31,6 +36,7 @@ ECO_LAYOUT_SETTINGS := $(ECO_SETTINGS) ECO_FILL_WINDOW ECO_LIMIT ECO_SIZE_SLEW A
 # new net with a load further than ECO_BUFFER_LENGTH um from its driver gets a
 # spare buffer.
 ECO_METAL_REVISIONS := rmap_eta_flag
+METAL_BUILD := $(ECO_BUILD)/metal
 ECO_METAL_LAYERS ?= met1-met4
 ECO_REACH ?= 150
 ECO_BUFFER_LENGTH ?= 150
@@ -38,12 +44,14 @@ SPARE_MAP_CELLS := $(filter-out sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__conb_
     $(foreach word,$(SPARE_TILE),$(if $(filter sky130%,$(word)),,$(word))),$(SPARE_TILE))
 export ECO_METAL_LAYERS
 
-.PHONY: eco-patch eco-layout eco-equivalence
-.PRECIOUS: $(ECO_BUILD)/%/patch_arrivals.tsv $(ECO_BUILD)/%/patch_logic.v $(ECO_BUILD)/%/patch_ports.tsv $(ECO_BUILD)/%/patch_mapped.v \
-    $(ECO_BUILD)/%/metal_patch.tcl $(ECO_BUILD)/%/patch.tcl $(ECO_BUILD)/%/eco.stamp $(ECO_BUILD)/%/final.odb $(ECO_BUILD)/%/final.def \
+.PHONY: eco-patch eco-layout eco-equivalence eco-metal
+.PRECIOUS: $(METAL_BUILD)/%/patch_arrivals.tsv $(METAL_BUILD)/%/patch_logic.v $(METAL_BUILD)/%/patch_ports.tsv \
+    $(METAL_BUILD)/%/patch_mapped.v $(METAL_BUILD)/%/metal_patch.tcl $(METAL_BUILD)/%/metal.stamp $(METAL_BUILD)/%/final.odb \
+    $(ECO_BUILD)/%/patch.tcl $(ECO_BUILD)/%/eco.stamp $(ECO_BUILD)/%/final.odb $(ECO_BUILD)/%/final.def \
     $(ECO_BUILD)/%/final.v $(ECO_BUILD)/%/final.gds
 eco-patch: $(foreach revision,$(ECO),$(ECO_BUILD)/$(revision)/patch.tcl)
 eco-layout: $(foreach revision,$(ECO),$(ECO_BUILD)/$(revision)/final.gds)
+eco-metal: $(foreach revision,$(filter $(ECO_METAL_REVISIONS),$(ECO)),$(METAL_BUILD)/$(revision)/final.gds)
 eco-equivalence: $(foreach revision,$(ECO),eco-equivalence-$(revision))
 
 # Patch from the base's routed netlist to the revision's synthesis
@@ -77,12 +85,13 @@ $(ECO_BUILD)/%/final.def $(ECO_BUILD)/%/final.v: $(ECO_BUILD)/%/final.odb ;
 # Metal-only: the patch's gates mapped onto the spare kinds, each gate and new
 # flip-flop on a spare, the edits on the base, the touched nets routed with
 # every other wire held, and their wires spliced into the base's DEF
-$(ECO_BUILD)/%/patch_logic.v $(ECO_BUILD)/%/patch_ports.tsv &: $(ECO_BUILD)/%/patch.tcl flow/eco_spares.py $(SLOW_LIB)
+$(METAL_BUILD)/%/patch_logic.v $(METAL_BUILD)/%/patch_ports.tsv &: $(ECO_BUILD)/%/patch.tcl flow/eco_spares.py $(SLOW_LIB)
+	mkdir -p $(@D)
 	python3 flow/eco_spares.py logic --patch $< --liberty $(SLOW_LIB) --out $(@D)/patch_logic.v \
 	    --ports $(@D)/patch_ports.tsv
 
 # Arrival of each net that the patch reads, on the base's extracted wires
-$(ECO_BUILD)/%/patch_arrivals.tsv: $(ECO_BUILD)/%/patch_ports.tsv $(BASE)/final.odb flow/eco_arrivals.tcl \
+$(METAL_BUILD)/%/patch_arrivals.tsv: $(METAL_BUILD)/%/patch_ports.tsv $(BASE)/final.odb flow/eco_arrivals.tcl \
     flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	RESULTS=$(@D) ECO_BASE=$(BASE) $(call eco_layout_stage,arrivals,eco_arrivals,$(@D)) > $(@D)/arrivals.log 2>&1 \
 	    || { tail -20 $(@D)/arrivals.log; exit 1; }
@@ -93,30 +102,30 @@ ECO_CLOCK_PERIOD ?= 12.475
 ECO_CLOCK_LATENCY ?= 4.4
 ECO_WIRE_MARGIN ?= 2.0
 
-$(ECO_BUILD)/%/patch_mapped.v: $(ECO_BUILD)/%/patch_logic.v $(ECO_BUILD)/%/patch_arrivals.tsv $(SPARE_MAP_SCRIPT) \
+$(METAL_BUILD)/%/patch_mapped.v: $(METAL_BUILD)/%/patch_logic.v $(METAL_BUILD)/%/patch_arrivals.tsv $(SPARE_MAP_SCRIPT) \
     $(SLOW_LIB) flow/eco_spares.py
 	python3 flow/eco_spares.py sdc --ports $(@D)/patch_ports.tsv --arrivals $(@D)/patch_arrivals.tsv \
 	    --period $(ECO_CLOCK_PERIOD) --latency $(ECO_CLOCK_LATENCY) --wire-margin $(ECO_WIRE_MARGIN) \
 	    --out $(@D)/patch_mapped.sdc
 	$(call spare_map,$<,$@,$(SPARE_MAP_CELLS),$(@D)/patch_mapped.sdc)
 
-$(ECO_BUILD)/%/metal_patch.tcl: $(ECO_BUILD)/%/patch_mapped.v $(ECO_BUILD)/%/patch_ports.tsv $(ECO_BUILD)/%/patch.tcl \
+$(METAL_BUILD)/%/metal_patch.tcl: $(METAL_BUILD)/%/patch_mapped.v $(METAL_BUILD)/%/patch_ports.tsv $(ECO_BUILD)/%/patch.tcl \
+    $(METAL_BUILD)/%/patch_arrivals.tsv \
     $(BASE)/final.def flow/eco_spares.py
-	python3 flow/eco_spares.py assign --patch $(@D)/patch.tcl --mapped $< --ports $(@D)/patch_ports.tsv \
+	python3 flow/eco_spares.py assign --patch $(ECO_BUILD)/$*/patch.tcl --mapped $< --ports $(@D)/patch_ports.tsv \
 	    --liberty $(SLOW_LIB) --def $(BASE)/final.def --lef $(LAYOUT_CELL_LEF) --reach $(ECO_REACH) \
-	    --buffer-length $(ECO_BUFFER_LENGTH) \
+	    --buffer-length $(ECO_BUFFER_LENGTH) --arrivals $(@D)/patch_arrivals.tsv --period $(ECO_CLOCK_PERIOD) \
+	    --latency $(ECO_CLOCK_LATENCY) \
 	    --out $@.new --report $(@D)/metal_patch.rpt || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-ECO_METAL_FINALS := $(foreach revision,$(ECO_METAL_REVISIONS),$(ECO_BUILD)/$(revision)/final.odb)
-
-$(ECO_METAL_FINALS:final.odb=metal.stamp): $(ECO_BUILD)/%/metal.stamp: FORCE $(BASE)/final.odb $(BASE)/final.def \
-    $(ECO_BUILD)/%/metal_patch.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIB_RUN) $(ECO_SRAM_LEF)
+$(METAL_BUILD)/%/metal.stamp: FORCE $(BASE)/final.odb $(BASE)/final.def \
+    $(METAL_BUILD)/%/metal_patch.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIB_RUN) $(ECO_SRAM_LEF)
 	@$(call stamp,ECO_METAL_LAYERS LAYER_ADJUSTMENTS SIGNAL_LAYERS CLOCK_LAYERS,flow/eco_metal.tcl \
 	    flow/eco_metal_route.tcl flow/eco_splice.py flow/eco_metal_final.tcl flow/corners.tcl flow/routed_edits.tcl \
 	    $(RC_RULES_MAX) $(RC_RULES_MIN)) 'BASE=$(BASE)'
 
-$(ECO_METAL_FINALS): $(ECO_BUILD)/%/final.odb: $(ECO_BUILD)/%/metal.stamp
+$(METAL_BUILD)/%/final.odb: $(METAL_BUILD)/%/metal.stamp
 	@echo "$(@D)/metal"
 	@start=$$(date +%s); \
 	RESULTS=$(@D) ECO_BASE=$(BASE) ECO_METAL_PATCH=$(@D)/metal_patch.tcl SRAM_LEF_RUN=$(ECO_SRAM_LEF) \

@@ -237,6 +237,77 @@ proc eco_place_new {names margin} {
     }
 }
 
+# Nearby spares
+# A new gate whose kind a free spare cell has within REACH of its first place
+# takes that spare instead: the spare's inputs leave its tie for the gate's
+# nets, and the new cell goes. The spare keeps its place and size. Returns the
+# names of the new cells that are left.
+proc eco_use_spares {names reach} {
+    set block [ord::get_db_block]
+    set free [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_\d+_\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind] && $kind ni {sdfxtp tie}} {
+            set used 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isInputSignal] && $net ne "NULL" && ![regexp {^spare_\d+_\d+_tie_lo$} [$net getName]]} {
+                    set used 1
+                }
+            }
+            if {!$used} {
+                dict lappend free $kind $inst
+            }
+        }
+    }
+    set left {}
+    set taken 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        regexp {__([a-z0-9]+?)(?:_\d+)?$} [[$inst getMaster] getName] -> kind
+        if {[dict exists $::eco_flops $name] || ![dict exists $free $kind]} {
+            lappend left $name
+            continue
+        }
+        lassign [eco_centre $inst] x y
+        set best {}
+        foreach spare [dict get $free $kind] {
+            lassign [eco_centre $spare] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$distance <= $reach && (![llength $best] || $distance < [lindex $best 0])} {
+                set best [list $distance $spare]
+            }
+        }
+        if {![llength $best]} {
+            lappend left $name
+            continue
+        }
+        set spare [lindex $best 1]
+        dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $spare]
+        $spare setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set pin [$spare findITerm [[$iterm getMTerm] getName]]
+            if {$pin eq "NULL"} {
+                error "eco: spare [$spare getName] has no pin [[$iterm getMTerm] getName] of $name"
+            }
+            $iterm disconnect
+            if {[$pin getNet] ne "NULL"} {
+                [$pin getNet] setDoNotTouch 0
+                $pin disconnect
+            }
+            $pin connect $net
+        }
+        $spare setDoNotTouch 1
+        odb::dbInst_destroy $inst
+        incr taken
+    }
+    puts "eco: $taken new gates take a spare cell within [expr {$reach / [$block getDbUnitsPerMicron]}] um"
+    return $left
+}
+
 # Sizes of the new cells
 # A new cell takes the weakest size of its kind whose drive resistance times
 # the load of its net, estimated from the first places, stays within TARGET

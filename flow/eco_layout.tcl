@@ -59,6 +59,7 @@ foreach name [lsort -unique $::eco_old_nets] {
 
 set window [expr {round($::env(ECO_FILL_WINDOW) * $units)}]
 eco_place_new $::eco_new $window
+set ::eco_new [eco_use_spares $::eco_new [expr {round($::env(ECO_SPARE_REACH) * $units)}]]
 puts "eco: [eco_size_new $::eco_new $::env(ECO_SIZE_SLEW)] new cells take another size for their wires"
 set fill_cleared [eco_place_legal $window $window 1]
 puts "eco: $fill_cleared fill cells make way"

@@ -357,19 +357,51 @@ def assign(args):
             fixed_points[net].append(layout.places[instance])
     by_name = {node["name"]: node for node in nodes}
 
+    # Criticality
+    # Arrivals on the base (--arrivals) pass through the mapped gates at a
+    # nominal delay each. A net within CRITICAL_WINDOW of the latest arrival
+    # weighs up to CRITICAL_WEIGHT times more, so the late paths come out
+    # shortest.
+    arrival = defaultdict(float)
+    if args.arrivals:
+        port_arrivals = {}
+        for line in open(args.arrivals).readlines()[1:]:
+            port, net, time = line.rstrip("\n").split("\t")
+            port_arrivals[net] = float(time)
+        for net, time in port_arrivals.items():
+            if time <= args.period + args.latency:
+                arrival[net] = time
+        for sweep in range(len(nodes)):
+            changed = False
+            for node in nodes:
+                if node["flop"]:
+                    continue
+                start = max([arrival[net] for pin, net in node["pins"].items() if pin not in node["outputs"]] or [0.0])
+                for pin, net in node["pins"].items():
+                    if pin in node["outputs"] and arrival[net] < start + args.gate_delay:
+                        arrival[net] = start + args.gate_delay
+                        changed = True
+            if not changed:
+                break
+    latest = max(arrival.values() or [0.0])
+
+    def weight(net):
+        lateness = arrival.get(net, 0.0) - (latest - args.critical_window)
+        return 1.0 + (args.critical_weight - 1.0) * max(0.0, min(1.0, lateness / args.critical_window))
+
     def net_cost(net):
         points = [positions[name] for name in new_nets[net] if name in positions] + fixed_points[net]
         if len(points) < 2:
             return 0.0
         xs, ys = zip(*points)
-        return max(xs) - min(xs) + max(ys) - min(ys)
+        return weight(net) * (max(xs) - min(xs) + max(ys) - min(ys))
 
     def node_cost(name):
         x, y = positions[name]
         cost = 0.0
         for net in by_name[name]["pins"].values():
             if net in base_points and base_points[net]:
-                cost += args.base_weight * min(abs(x - px) + abs(y - py) for px, py in base_points[net])
+                cost += args.base_weight * weight(net) * min(abs(x - px) + abs(y - py) for px, py in base_points[net])
         return cost
 
     def cost_of(names):
@@ -612,6 +644,12 @@ def main():
     second.add_argument("--base-weight", type=float, default=2.0,
                         help="weight of the distance from a spare to the nearest pin of a base net that it reads or drives")
     second.add_argument("--sweeps", type=int, default=20)
+    second.add_argument("--arrivals", help="arrivals of the nets that the patch reads, from eco_arrivals.tcl")
+    second.add_argument("--period", type=float, default=12.475)
+    second.add_argument("--latency", type=float, default=4.4)
+    second.add_argument("--gate-delay", type=float, default=0.4)
+    second.add_argument("--critical-window", type=float, default=2.0)
+    second.add_argument("--critical-weight", type=float, default=5.0)
     second.add_argument("--buffer-length", type=float, default=250.0,
                         help="distance from a new net's driver to its farthest load above which a spare buffer drives it")
     second.add_argument("--out", required=True)
