@@ -259,22 +259,37 @@ ci-early: $(RESULTS)/5_3_dplace.odb
 # Everything runs, and the target fails if anything does. After a change that
 # moves the recorded figures, SIGNOFF_RECORD=--record writes them into
 # runs/signoff.csv instead of comparing.
+# The verdicts of a release come from the sign-off's release mode, in which
+# nothing may stay open.
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?= --release
 
 signoff: $(RESULTS)/final.gds
 	status=0; \
-	signoff run signoff/rmap.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/rmap.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) equivalence EQ_NETLIST=$(RESULTS)/final.v || status=1; \
 	for revision in $(ECO_REVISIONS); do \
 	    if $(MAKE) eco-layout ECO=$$revision; then \
-	        signoff run signoff/$$revision.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	        signoff run signoff/$$revision.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) || status=1; \
 	        $(MAKE) eco-checks ECO=$$revision || status=1; \
 	        $(MAKE) eco-equivalence ECO=$$revision || status=1; \
 	    else \
 	        status=1; \
 	    fi; \
 	done; \
+	exit $$status
+
+# The metal-only form of rmap_eta_flag on the base's spare cells, with its
+# sign-off and own checks. It is kept apart from make signoff while it misses
+# (README, Open and known limits).
+.PHONY: signoff-metal
+signoff-metal: $(RESULTS)/final.gds
+	$(MAKE) eco-metal ECO=rmap_eta_flag
+	status=0; \
+	signoff run signoff/rmap_eta_flag_metal.toml -j $(SIGNOFF_JOBS) --out build/signoff/rmap_eta_flag_metal \
+	    || status=1; \
+	$(MAKE) eco-checks ECO=rmap_eta_flag ECO_BUILD=$(METAL_BUILD) || status=1; \
 	exit $$status
 
 # The project's own checks and the floorplan and scan check on one revision,

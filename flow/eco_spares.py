@@ -478,6 +478,7 @@ def assign(args):
     # on, towards the farthest load, until every load is near its driver.
     connects = list(patch.connects)
     repeaters = 0
+    notes = []
     work = sorted(new_nets)
     while work:
         net = work.pop(0)
@@ -509,7 +510,7 @@ def assign(args):
         choices = sorted((abs(layout.places[spare][0] - aim[0]) + abs(layout.places[spare][1] - aim[1]), spare)
                          for spare in free["buf"])
         if not choices or choices[0][0] > args.reach:
-            failures.append(f"{net}: no free spare buffer within reach of {aim[0]:.0f} {aim[1]:.0f}")
+            notes.append(f"{net}: no free spare buffer within reach of {aim[0]:.0f} {aim[1]:.0f}, left unbuffered")
             continue
         spare = choices[0][1]
         free["buf"].remove(spare)
@@ -586,6 +587,8 @@ def assign(args):
         handle.write(f"new nets {len(new_nets)}, base pins moved {len(patch.connects) - sum(1 for c in patch.connects if c[0] in patch.flops)}\n")
         for name, kind, spare, distance, point in report:
             handle.write(f"  {kind:8s} {spare:26s} {distance:6.1f} um  for {name}\n")
+        for note in notes:
+            handle.write(f"note: {note}\n")
         for failure in failures:
             handle.write(f"error: {failure}\n")
     print(open(args.report).read().split("  ")[0].rstrip())

@@ -7,20 +7,20 @@ rmap,bench_requests,1024
 rmap,bench_slots,4
 rmap,bench_traffic_end_ns,368186
 rmap,bench_traffic_start_ns,342648
-rmap,cell_area_um2,448501
+rmap,cell_area_um2,469952
 rmap,core_area_um2,4.21909e+06
 rmap,die_area_um2,4.36868e+06
 rmap,excepted_endpoints,414
 rmap,exceptions,14
-rmap,hold_slack_ns,0.108255
+rmap,hold_slack_ns,0.102681
 rmap,max_delays_ns,52.475
 rmap,period_ns,12.475
-rmap,power_mw,111.918
-rmap,setup_slack_ns,0.427823
+rmap,power_mw,113.318
+rmap,setup_slack_ns,0.430559
 rmap,slot_use,1
 rmap,synth_cells,32657
-rmap,timed_endpoints,33049
-rmap,wire_length_um,3.31554e+06
+rmap,timed_endpoints,33313
+rmap,wire_length_um,3.34269e+06
 rmap_displaced,bench_cycles,29721
 rmap_displaced,bench_cycles_per_request,2
 rmap_displaced,bench_latency_cycles,8
