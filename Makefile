@@ -351,7 +351,7 @@ VIEW_SOURCES := $(RESULTS)/final.odb $(RESULTS)/final.def $(RESULTS)/final.gds
 VIEW_STAMP := $(VIEWS_WORK)/results.stamp
 PARASITICS_STAMP := $(VIEWS_WORK)/parasitics.stamp
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _pg.v _max.spef _min.spef .sdc \
-    $(VIEW_CORNERS:%=_%.lib) _pins.csv) $(VIEWS)/hub_pin_order.csv
+    $(VIEW_CORNERS:%=_%.lib) _pins.csv _spares.csv) $(VIEWS)/hub_pin_order.csv
 
 # One session of the layout tool; $(3) sets the variables of a timing view.
 # A session that stops may have written its view already, so that is removed.
@@ -418,6 +418,10 @@ views-all:
 
 $(VIEWS)/$(DESIGN)_pins.csv: $(VIEW_STAMP) flow/handoff_pins.py
 	python3 flow/handoff_pins.py $(RESULTS)/final.def $@
+
+# Places of the spare cells, and which of them a change has taken
+$(VIEWS)/$(DESIGN)_spares.csv: $(VIEW_STAMP) flow/handoff_spares.py
+	python3 flow/handoff_spares.py $(RESULTS)/final.def $@
 
 $(VIEWS)/hub_pin_order.csv: doc/hub_pin_order.csv
 	@mkdir -p $(@D)

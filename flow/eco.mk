@@ -145,7 +145,7 @@ $(METAL_BUILD)/%/final.odb: $(METAL_BUILD)/%/metal.stamp
 	    $(call eco_layout_stage,metal_final,eco_metal_final,$(@D)) > $(@D)/metal_final.log 2>&1 \
 	    || { tail -40 $(@D)/metal_final.log; exit 1; }; \
 	echo "elapsed_s $$(( $$(date +%s) - start ))" | tee -a $(@D)/metal_final.log
-	cp $(ECO_BUILD)/$*/design.json $(BASE)/5_2_scan_chains.tsv $(@D)/
+	cp $(ECO_BUILD)/$*/design.json $(ECO_BUILD)/$*/synth.v $(BASE)/5_2_scan_chains.tsv $(@D)/
 	grep -E '^eco_metal' $(@D)/metal_patch.log
 
 $(ECO_BUILD)/%/final.gds: $(ECO_BUILD)/%/final.def flow/gds.py $(ECO_SRAM_LEF)
