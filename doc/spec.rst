@@ -450,7 +450,12 @@ setup repair               detailed placement, clock tree                   0   
 antenna repeaters          global and detailed route                       35      66
 scan output buffers        scan stitching                                  11      11
 total                                                                  42,084  44,784
+spare cells, apart         spare stage (release 1.1 only)                 --      --
 =========================  ==========================================  ======  ======
+
+The base of release 1.1 adds 2,376 spare cells (section Spare cells), which
+the size check counts on a line of its own and leaves out of the placed
+cells: 42,147 placed cells and 2,376 spares in run r12.
 
 In r06 the clock tree counts the 18 buffers of the trunk and taps, 32 gate
 copies, the 6 buffers of the ungated registers, 40 delay cells of the leaf
@@ -855,7 +860,11 @@ cells that placement must move and for repair buffers. The margin is small, so
 the new cells should go into free sites near their neighbours rather than push
 placed cells aside. On the routed base of r07 the ECO added 237 cells (the
 patch's 208, with 47 flops, and repairs), moved 7, resized 9 and removed none:
-244 against the limit (run r09).
+244 against the limit (run r09). On the base with spares of release 1.1 the
+same patch would have come to 258, because the spares take room beside the
+new cells, so 29 of its new gates take a free spare of their kind within
+40 um instead: 225 cells added, 12 moved, 7 resized and none removed, 237
+against the limit (run r14).
 
 Eta range flag
 ~~~~~~~~~~~~~~
@@ -936,6 +945,10 @@ the index difference from the routed netlist, and up to about 20 a lane if it
 must form them again. Either way the revision stays well below 250 instances.
 On the routed base of r07 the ECO added 51 cells, removed none, resized 2 and
 moved 1: 52 against the limit (run r10; the earlier scripts of r08 came to 66).
+On the base with spares of release 1.1 it takes 10 spares within 40 um, adds
+56 cells, moves 6 and resizes 1: 62 against the limit (run r14). Made in metal
+alone on the spare cells, it misses setup at the slow corner (run r13), so
+the release keeps this ECO.
 
 Tests of the revisions
 ~~~~~~~~~~~~~~~~~~~~~~
