@@ -307,11 +307,11 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
      - The mapping is timed from the base's arrivals at the slow corner and
        leaves 2 ns of the cycle to the wires; the places are improved for
        wire length; new nets over 150 um get spare buffers; the stage times
-       the routed result at both corners. It still misses (run r12), and the
+       the routed result at both corners. It still misses (run r13), and the
        miss is listed with its figure and cause; the release falls back to
        the ECO of release 1.0 for this revision.
      - the timing report of the metal-only stage
-       (``make eco-layout ECO=rmap_eta_flag``), run r12
+       (``make eco-metal ECO=rmap_eta_flag``), run r13
    * - P4
      - A base net that gains a load keeps its driver. Release 1.0's repair of
        ``rmap_eta_flag`` had to resize two such drivers, _26256_ (a21oi_1 to
@@ -323,9 +323,9 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
      - serious
      - The wire-length objective weighs the distance to the nearest pin of a
        base net twice, so a spare that reads a base net sits near it. Slew
-       and load misses on base drivers that gained a load remain in run r12
+       and load misses on base drivers that gained a load remain in run r13
        and are listed with the timing miss.
-     - the electrical report of the metal-only stage, run r12
+     - the electrical report of the metal-only stage, run r13
    * - P5
      - The sticky status bits lie in the centre strip, whose bins hold 643 to
        911 um2 of cells (under the 10% cover) and get no tile. At r11's
@@ -341,7 +341,7 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
        each tile holds two AND-OR gates of each kind. Flip-flops are placed
        after the gates whose pins fix their place.
      - the spare report of the metal-only stage: every spare within 150 um
-       of the box of its pins (largest 23 um), run r12
+       of the box of its pins (largest 19 um), run r13
    * - P6
      - Step 6 holds every other net, but release 1.0's route of the same
        patch changed 338 nets for 51 patch nets (sign-off's nets_rerouted),
@@ -356,10 +356,10 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
      - serious
      - Base nets that gain or lose a pin are routed again whole, which the
        plan allows on met1 to met4. Where the router leaves violations, the
-       held nets within a micron are released and routed too; in run r12 six
+       held nets within a micron are released and routed too; in run r13 six
        were released, beside 120 to 150 touched nets.
      - the route log of the metal-only stage (released nets, router
-       violations), run r12
+       violations), run r13
    * - P7
      - The section says ``rmap_eta_flag`` lies in three places and uses a few
        tiles, leaving more than 110. The 1.0 patch spread over 17 bins from
@@ -370,8 +370,8 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
        two. The revision takes over 20 of the 111 tiles.
      - minor
      - The tile holds two buffers, and the stage inserts spare buffers on
-       long new nets (19 to 28 in run r12).
-     - the spare report of the metal-only stage, run r12
+       long new nets (19 to 28 in run r13).
+     - the spare report of the metal-only stage, run r13
    * - P8
      - The 1.0 route of ``rmap_eta_flag`` found 9 and then 5 antenna
        violations and mended them with jumpers. The metal-only stage has no
@@ -380,7 +380,7 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
      - minor
      - The router cures antennas with metal bridges alone
        (``-bridge_antennas``), and the stage checks antennas on the result.
-     - the stage's antenna check (0 violations in run r12) and the antenna
+     - the stage's antenna check (0 violations in run r13) and the antenna
        check of the revision's sign-off run
    * - P9
      - The size check counts every placed cell but fill, decaps, taps, diodes
@@ -401,10 +401,15 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
        placement nor base_layers and lists no held layers, and the revision's
        folder gets no scan chain table for its own scan check.
      - minor
-     - The frozen table of ``rmap_eta_flag`` keeps ports, clock_tree,
-       placement, base_layers, pins, pin_order and outline, holds li1, via4
-       and met5, and has no except.
-     - the frozen check of the ``rmap_eta_flag`` sign-off run (not yet run)
+     - The metal-only form has a configuration of its own,
+       ``rmap_eta_flag_metal``, whose frozen table keeps ports, clock_tree,
+       placement, base_layers, pins, pin_order and outline, holds via4 and
+       met5, and has no except. li1 was held at first and showed 117 changes,
+       the li1 pads of new mcons on cell pins. ``rmap_eta_flag`` itself keeps
+       the table of release 1.0, since the release makes it that way.
+     - the frozen check of ``rmap_eta_flag_metal`` (run r13: base layers,
+       placement and clock tree unchanged, no cell added, moved, resized or
+       removed)
    * - P11
      - Spares take little room where ``rmap_displaced`` adds its cells (a
        tile is 129 um2, against about 5,000 um2 of fill in each of the bins
@@ -416,7 +421,7 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
      - None in the plan: the ECO's repair may change only cells on the nets
        that the patch touched, and every other cell, spares included, is held.
      - the eco_instances goal of ``rmap_displaced`` on the base with spares,
-       run r12
+       run r14
    * - P12
      - The requirements keep the frozen design's RTL and scripts as they are,
        so that make rebuilds the database on which the ECOs are made. The

@@ -19,6 +19,12 @@ Release 1.0 (commit b7127c2, run r11) rebuilt all three layouts byte for byte
 from a clean checkout and signed them off again, so these figures are the
 release's.
 
+Release 1.1 lays the base out again from the same RTL with 132 tiles of spare
+cells (section Spare cells below, run r12). Its pins, supply pins, outline,
+port budgets and SRAM places are those of release 1.0, so the pin tables
+below still hold. The figures that the spares move are given with the run
+that measured them.
+
 Pins
 ----
 
@@ -120,9 +126,9 @@ the block in place.
 From release 1.1 the block also holds 132 tiles of spare cells, 2,376 cells
 in all (Tatoosh-RMAP specification, section Spare cells), whose inputs are
 tied low. A revision made in metal alone changes met1 to met4 and the cuts
-from mcon to via3 inside the block, and keeps li1, via4, met5 and every layer
-below li1. The chip's fill over the block must then be made again on met1 to
-met4 for that stepping.
+from mcon to via3 inside the block, with the li1 pads of new mcons on cell
+pins, and keeps via4, met5 and every layer below li1. The chip's fill over
+the block must then be made again on met1 to met4 for that stepping.
 
 Clocks
 ------
@@ -161,6 +167,13 @@ against the specification's 5.0 ns, lie above the table because that check
 drives the clock pin with a sky130_fd_sc_hd__buf_2 instead of an ideal edge.
 The tree itself is described in the Tatoosh-RMAP specification, section Clock
 structure.
+
+In the base with spares (r12) the tree also clocks the 132 spare flip-flops,
+128 of them on the ungated ``core_clk`` leaves and 4 on ``ring_clk``. The own
+check then reads a ``core_clk`` skew of 0.272 ns and 0.117 ns and an insertion
+of 4.446 ns and 1.669 ns at the slow and fast corners, and sign-off's mean
+``core_clk`` arrival is 4.318, 2.413 and 1.604 ns at ss, tt and ff (4.326 ns
+at ss in r11).
 
 The port budgets are set against the mean clock arrival at the block's
 registers, as the hub and the ring expect them:
@@ -275,6 +288,41 @@ the 40 ns cycle on each side of ``scan_in`` and ``scan_out``. In functional use
 
 A full load therefore takes 763 shift cycles, or 30.5 us at 25 MHz. The chains
 hold all 7,911 registers of the block.
+
+In the base with spares (r12) the spare flip-flops join the chains of their
+strips: chains 0 to 9 hold 775 or 776 flops, chain 10 holds 291, 8,043 in all,
+and a full load takes 776 shift cycles (31.0 us). The scan ports stay where
+they were.
+
+Spare cells
+-----------
+
+From release 1.1 the block holds 132 tiles of spare cells for changes in
+metal alone (Tatoosh-RMAP specification, section Spare cells). Each tile has
+a scan flip-flop already on a clock leaf and in a scan chain, two muxes, two
+each of NAND, NOR, AND-OR-invert, OR-AND-invert, inverter and buffer, one
+exclusive NOR, one delay cell and a tie cell that holds every spare input low.
+
+============================  =====  ===================================
+kind                          count  cell
+============================  =====  ===================================
+scan flip-flop                132    sky130_fd_sc_hd__sdfxtp_1
+mux                           264    sky130_fd_sc_hd__mux2_2
+NAND, NOR                     2x264  sky130_fd_sc_hd__nand2_2, nor2_2
+AND-OR-invert, OR-AND-invert  2x264  sky130_fd_sc_hd__a21oi_2, o21ai_2
+inverter, buffer              2x264  sky130_fd_sc_hd__inv_2, buf_4
+exclusive NOR, delay          2x132  sky130_fd_sc_hd__xnor2_1, dlygate4sd3_1
+tie                           132    sky130_fd_sc_hd__conb_1
+total                         2,376  20,315 um2
+============================  =====  ===================================
+
+``make views`` writes ``DESIGN_spares.csv`` with every spare cell's place,
+orientation and state (free, or taken by a change). In ``rmap_displaced`` 29
+gates of the patch take a spare (run r14). A change in metal alone alters met1
+to met4 and the cuts from mcon to via3 inside the block, with the li1 pads of
+new mcons on cell pins, and keeps via4, met5 and every layer below li1; the
+chip's fill over the block must then be made again on met1 to met4 (section
+Fill and density).
 
 Keep-outs and routing layers
 ----------------------------

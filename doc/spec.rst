@@ -670,9 +670,10 @@ Metal-only method
 
 A metal-only change keeps every base layer exactly as it was: every cell,
 spare and fill cell of the base in the same place with the same master and
-orientation, and every layer up to and including li1. It may change met1 to
-met4 and the cuts between li1 and met4 (mcon, via, via2 and via3). Met5 and
-via4, which hold only the power grid, stay as they are.
+orientation, and every layer below li1. It may change met1 to met4 and the
+cuts between li1 and met4 (mcon, via, via2 and via3), and li1 only where a new
+mcon puts its pad on a cell's li1 pin. Met5 and via4, which
+hold only the power grid, stay as they are.
 
 The change is a scripted stage on the routed base database:
 
@@ -711,7 +712,9 @@ The stage fails if a count of added, removed, moved or resized cells is not
 zero, or if a routed net's pins differ from the patched netlist's. The
 sign-off's frozen check compares the result with the routed base, with the
 base layers, the placement, the clock tree, the ports, pins, pin order and
-outline kept, and li1, via4 and met5 held.
+outline kept, and via4 and met5 held. A first sign-off of the metal-only
+form (run r13) also held li1 and counted 117 changes there, each the li1 pad of
+a new mcon on a cell pin, so li1 is not held.
 
 RTL freeze
 ----------

@@ -147,3 +147,23 @@ routing 370.
      - 0
      - 42,171
      - 448,501
+   * - `r12 <r12_spares_base.rst>`_
+     - 4331610 (layout), 589deba (sign-off)
+     - the base with 132 tiles of spare cells, whole sign-off with ``--record``, SIGNOFF PASS, own checks 7 of 7
+     - +0.431
+     - 0
+     - +0.103 (shift, ff)
+     - 203
+     - 0
+     - 44,626 (42,147 and 2,376 spares by the own check)
+     - 469,952
+   * - `r13 <r13_metal_only.rst>`_
+     - 6a271d7
+     - ``rmap_eta_flag`` in metal alone on r12's spares, seven tries, own timing on extracted wires; a miss
+     - -0.833
+     - not recorded
+     - +0.112
+     - not run
+     - 0 (router)
+     - as r12, no cell added
+     - as r12

@@ -62,6 +62,33 @@ buf_12 placed on it and an sdfxtp_4, which a metal-only change cannot add.
 The slew misses are on long new nets and on base nets of weak drivers that
 gained a load.
 
+Sign-off
+--------
+
+The sign-off's frozen, slack and electrical checks ran on try 5
+(``signoff run signoff/rmap_eta_flag_metal.toml --only frozen,slack,electrical``,
+230 s), which the project's own checks and equivalence check also passed
+(6 of 6, all floorplan and scan targets met, the routed netlist proved equal
+to the revision's RTL):
+
+::
+
+    pass base_layers 0 changes
+    pass placement 0 changes
+    pass clock_tree 0 changes
+    fail layer/li1 117 changes: _00595_ (L1M1_PR new at 1252.35 267.75), ...
+    pass layer/via4 0 changes
+    pass layer/met5 0 changes
+    figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 142
+    fail setup/func/ss_100C_1v60: -0.70875 ns (at least 0), u_input.eta_base[0]$_DFFE_PP_/Q to spare_14_2_sdfxtp_0/D
+    fail slew/func/ss_100C_1v60: 37 pins over; worst spare_12_1_a21oi_0/A2 1.563 ns (at most 0.75)
+    fail capacitance/func/ss_100C_1v60: 2 pins over; worst _26315_/Y 28.06 fF (at most 25.65)
+
+Hold is met (+0.103 ns at ff in shift mode), and setup at tt and ff too. The
+li1 changes are the li1 pads of the new mcons on cell pins, which the plan had
+wrongly counted as held; the configuration now holds via4 and met5 only. Both
+misses stand in ``signoff/pending``.
+
 Held layers
 -----------
 

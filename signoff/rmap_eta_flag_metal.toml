@@ -7,11 +7,12 @@ def = "build/eco/metal/rmap_eta_flag/final.def"
 gds = "build/eco/metal/rmap_eta_flag/final.gds"
 
 # made in metal alone on the routed base with spare cells: every cell, spare and
-# fill cell keeps its master and place, and li1, via4 and met5 keep every shape
+# fill cell keeps its master and place, and via4 and met5 keep every shape; li1
+# is not held, because each new pin via (mcon) has an li1 pad on its cell's pin
 [frozen]
 start = "build/rmap/final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "base_layers", "placement"]
-layers = ["li1", "via4", "met5"]
+layers = ["via4", "met5"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
