@@ -26,6 +26,10 @@ ECO_SIZE_SLEW ?= 0.5
 # A new gate takes a free spare cell of its kind that lies within
 # ECO_SPARE_REACH um of its first place.
 ECO_SPARE_REACH ?= 40
+
+# rmap_eta_flag takes no spare: its new gates lie on the base's worst path,
+# where a spare of fixed drive missed setup by 3.26 ns at sign-off (run r14).
+$(ECO_BUILD)/rmap_eta_flag/eco.stamp $(ECO_BUILD)/rmap_eta_flag/final.odb: ECO_SPARE_REACH = 0
 export ECO_FILL_WINDOW ECO_LIMIT ECO_SIZE_SLEW ECO_SPARE_REACH
 ECO_LAYOUT_SETTINGS := $(ECO_SETTINGS) ECO_FILL_WINDOW ECO_LIMIT ECO_SIZE_SLEW ECO_SPARE_REACH ANTENNA_DIODE ANTENNA_MARGIN
 
@@ -76,7 +80,7 @@ $(ECO_BUILD)/%/final.odb: $(ECO_BUILD)/%/eco.stamp
 	@start=$$(date +%s); \
 	RESULTS=$(@D) ECO_BASE=$(BASE) ECO_PATCH=$(@D)/patch.tcl ECO_CHAINS=$(BASE)/5_2_scan_chains.tsv \
 	    $(call eco_layout_stage,eco,eco_layout,$(@D)) > $(@D)/eco.log 2>&1 \
-	    || { tail -40 $(@D)/eco.log; exit 1; }; \
+	    || { tail -40 $(@D)/eco.log; rm -f $@; exit 1; }; \
 	echo "elapsed_s $$(( $$(date +%s) - start ))" | tee -a $(@D)/eco.log
 	cat $(@D)/eco_counts.txt
 

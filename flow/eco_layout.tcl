@@ -212,5 +212,9 @@ write_verilog $results/final.v
 
 # Results on the final wires
 extract_corners eco
-puts "eco: [report_extracted] misses left on extracted wires"
+set misses [report_extracted]
+puts "eco: $misses misses left on extracted wires"
+if {$misses} {
+    error "eco: $misses timing or limit misses left after the repairs"
+}
 report_design_area
