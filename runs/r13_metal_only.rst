@@ -27,12 +27,15 @@ try   change against the try before                                        setup
 5     places weighted by the lateness of each net                          -0.833 ns   51           69
 6     tiles with two buf_8 in place of the buf_4 (a base of its own)       -1.807 ns   82           70
 7     as 5, the first buffer 150 um from a gate instead of beside it       -1.145 ns   73           --
+8     as 5, on tiles of drive-4 gates and buf_12 (a base of its own)      -0.746 ns   96           74
 ====  ===================================================================  ==========  ===========  ======
 
 Try 5 is what the committed scripts make (commit 6a271d7 and later). Tries 6
-and 7 were not kept: the base keeps its buf_4, and a drive-2 gate that drives
-150 um itself costs more (0.81 ns for the a21oi_2 of lane 3) than the buffer
-beside it.
+to 8 were not kept: a drive-2 gate that drives 150 um itself costs more
+(0.81 ns for the a21oi_2 of lane 3) than the buffer beside it, and stronger
+spares gain 0.09 ns at best, while their larger inputs load the base's weak
+drivers (96 slew misses in try 8, whose tiles take 29,949 um2 against
+20,315). The base keeps the tile of try 5.
 
 Cause
 -----
