@@ -583,19 +583,19 @@ revisions' patches (release 1.0, runs r10 and r11) come to the cells below,
 sorted by function. Repair cells are those that the ECO's timing, slew and
 hold repair added on the new wires.
 
-=============================  ================  ==================
+=============================  =================  ==================
 function                       ``rmap_eta_flag``  ``rmap_displaced``
-=============================  ================  ==================
-flip-flops for new state       3                 47
-2-input muxes                  1                 89
-NAND, NOR, AND, OR (2 inputs)  9                 10
-AND-OR and OR-AND gates        14                39
-exclusive OR and NOR           0                 12
-inverters                      3                 5
-other gates (3 and 4 inputs)   2                 6
-repair buffers                 19                29
-total                          51                237
-=============================  ================  ==================
+=============================  =================  ==================
+flip-flops for new state       3                  47
+2-input muxes                  1                  89
+NAND, NOR, AND, OR (2 inputs)  9                  10
+AND-OR and OR-AND gates        14                 39
+exclusive OR and NOR           0                  12
+inverters                      3                  5
+other gates (3 and 4 inputs)   2                  6
+repair buffers                 19                 29
+total                          51                 237
+=============================  =================  ==================
 
 A new register with an enable is a flip-flop and a mux, the AND-OR gates
 decompose into NAND and NOR pairs, and every long new wire wants a buffer.

@@ -167,3 +167,13 @@ routing 370.
      - 0 (router)
      - as r12, no cell added
      - as r12
+   * - `r14 <r14_revisions.rst>`_
+     - a62dd18
+     - both revisions on r12's base, whole sign-off of each with ``--record``, SIGNOFF PASS each; ``rmap_displaced`` 236 ECO instances and own clock skew 0.323 ns (a miss), ``rmap_eta_flag`` 54 (figures of ``rmap_displaced`` here)
+     - +0.398
+     - 0
+     - +0.093
+     - not run (the placement of r12)
+     - 0
+     - 44,851 (42,371 by the own check)
+     - 473,201

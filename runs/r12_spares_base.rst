@@ -16,7 +16,8 @@ then the seven own checks and the project's equivalence check.
     eqcheck: Verdict: EQUIVALENT (exit 0) ... scan_en=0 ... boxes, compared at their pins alone: 8
 
 The record check is not applicable because the run wrote the base's figures
-into ``runs/signoff.csv``. The release run compares with them.
+into ``runs/signoff.csv``. The release run compares with them. The report's
+lines of this run, of r14 and of r13 are in ``r12_r14_signoff_excerpt.txt``.
 
 Spare cells
 -----------

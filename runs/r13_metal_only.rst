@@ -16,19 +16,19 @@ Each try is a whole run of the stage, judged by its own timing on the
 extracted wires (``metal_final.log``). The patch is the same 32 cells of
 release 1.0 in every try.
 
-====  ===================================================================  ==========  ===========  ======
-try   change against the try before                                        setup ss    slew misses  spares
-====  ===================================================================  ==========  ===========  ======
-1     mapping for area, each gate on the nearest free spare of its kind    -4.167 ns   160          40
-2     places improved by moves and swaps for wire length                   -2.931 ns   99           40
-3     spare buffers on new nets with loads over 250 um from the driver     -2.206 ns   75           59
-4     mapping timed from the base's arrivals (2 ns left to the wires)      -1.192 ns   51           60
-4b    buffers from 150 um                                                  -1.147 ns   47           69
-5     places weighted by the lateness of each net                          -0.833 ns   51           69
-6     tiles with two buf_8 in place of the buf_4 (a base of its own)       -1.807 ns   82           70
-7     as 5, the first buffer 150 um from a gate instead of beside it       -1.145 ns   73           --
-8     as 5, on tiles of drive-4 gates and buf_12 (a base of its own)      -0.746 ns   96           74
-====  ===================================================================  ==========  ===========  ======
+====  ==================================================================  ==========  ============  =======
+try   change against the try before                                       setup ss    slew misses   spares
+====  ==================================================================  ==========  ============  =======
+1     mapping for area, each gate on the nearest free spare of its kind   -4.167 ns   160           40
+2     places improved by moves and swaps for wire length                  -2.931 ns   99            40
+3     spare buffers on new nets with loads over 250 um from the driver    -2.206 ns   75            59
+4     mapping timed from the base's arrivals (2 ns left to the wires)     -1.192 ns   51            60
+4b    buffers from 150 um                                                 -1.147 ns   47            69
+5     places weighted by the lateness of each net                         -0.833 ns   51            69
+6     tiles with two buf_8 in place of the buf_4 (a base of its own)      -1.807 ns   82            70
+7     as 5, the first buffer 150 um from a gate instead of beside it      -1.145 ns   73            --
+8     as 5, on tiles of drive-4 gates and buf_12 (a base of its own)      -0.746 ns   96            74
+====  ==================================================================  ==========  ============  =======
 
 Try 5 is what the committed scripts make (commit 6a271d7 and later). Tries 6
 to 8 were not kept: a drive-2 gate that drives 150 um itself costs more
