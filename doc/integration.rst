@@ -446,9 +446,30 @@ static drop, VDD                0.54%               0.54%               0.54%
 power at tt                     111.9 mW            112.0 mW            112.1 mW
 ==============================  ==================  ==================  ==================
 
-The insertion delays in this table are the own clock check's, with a buf_2
+In release 1.1 both revisions are made on the base with spares (runs r12
+and r14), ``rmap_displaced`` with 29 of its new gates on spare cells and
+``rmap_eta_flag`` without spares:
+
+==============================  ==================  ==================  ==================
+figure                          base (r12)          ``rmap_eta_flag``   ``rmap_displaced``
+                                                    (r14)               (r14)
+==============================  ==================  ==================  ==================
+scan flops, longest chain       8,043, 776          8,046, 778          8,090, 788
+core_clk insertion, ss / ff     4.446 / 1.669 ns    4.446 / 1.671 ns    4.502 / 1.700 ns
+core_clk skew, ss / ff          0.272 / 0.117 ns    0.272 / 0.119 ns    0.323 / 0.145 ns
+static drop, VDD                0.55%               0.55%               0.55%
+power at tt                     113.3 mW            113.4 mW            113.5 mW
+==============================  ==================  ==================  ==================
+
+``rmap_displaced``'s skew of 0.323 ns misses the specification's 0.30 ns:
+its repairs resized two input registers, whose ungated leaf was then routed
+again and arrives about 0.1 ns later. A chip that takes this revision should
+allow for the wider spread at the slow corner.
+
+The insertion delays in these tables are the own clock check's, with a buf_2
 driving the clock pin, as in the section Clocks. Their views are built with
 the same target, for example ``make views
 DESIGN=rmap_eta_flag RESULTS=build/eco/rmap_eta_flag
 PARASITICS=build/signoff/rmap_eta_flag/parasitics``, and all 11 views of each
-read back with 467 signal and 2 supply ports (r10, r09).
+read back with 467 signal and 2 supply ports (r10, r09; and on the layouts of
+r12 and r14, with the spare list).
