@@ -82,6 +82,23 @@ placed cells (own check)         42,135           42,200
 power                            112.0 mW         113.4 mW
 ===============================  ===============  ===============
 
+Reproduction
+------------
+
+A clean clone of commit b4ccc65, with ``build/`` linked to an empty folder,
+ran ``make build/rmap/final.gds``, ``make eco-layout`` and ``make eco-metal
+ECO=rmap_eta_flag`` in 29 min. Every routed DEF came out byte for byte as
+signed off here and in r12 and r13:
+
+==========================  ====================================================================
+design                      final.def SHA-256
+==========================  ====================================================================
+``rmap`` (r12)              5d9a9905d8acc32fbe12bfbc78dd1af5fb8525a17a858dc9bf61de7676cfcb4d
+``rmap_displaced`` (r14)    4943c8e194c9a68e1ec6d0fe31777d0900bb5dbcf2a605030527f0703583d685
+``rmap_eta_flag`` (r14)     d21a5de9ff87a9b6f2917aefe9f246be745fa005781839d3484eb8a00580ca42
+metal-only form (r13)       e8109be23d29ad6ecee784e182ba4087fd2cde45da4015c7e630d2f5116b17eb
+==========================  ====================================================================
+
 Not run here
 ------------
 
