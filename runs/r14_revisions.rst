@@ -35,8 +35,9 @@ with ``objects[64]``. The router then laid their leaf
 base's 83, and its registers arrive about 0.1 ns later. Two tries to avoid it
 were not kept: giving the clock nets first place in the ECO's detailed route
 left the leaf as it was, and keeping every register of the base at its size
-left a slew miss on ``objects[67]/Q`` after three rounds and broke scan chain
-5 in the stage's own chain trace.
+left a slew miss on ``objects[67]/Q`` after three rounds, and two or three
+misses after five, and broke scan chain 5 after 384 of its 784 stages in the
+stage's own chain trace both times.
 
 ===============================  ===============  ===============
 figure                           r11 (1.0)        r14
