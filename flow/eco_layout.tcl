@@ -58,6 +58,7 @@ foreach name [lsort -unique $::eco_old_nets] {
 }
 
 set window [expr {round($::env(ECO_FILL_WINDOW) * $units)}]
+set ::fill_window $window
 eco_place_new $::eco_new $window
 set ::eco_new [eco_use_spares $::eco_new [expr {round($::env(ECO_SPARE_REACH) * $units)}]]
 puts "eco: [eco_size_new $::eco_new $::env(ECO_SIZE_SLEW)] new cells take another size for their wires"
@@ -112,9 +113,11 @@ foreach name [dict keys $free_nets] {
         }
     }
 }
+# Fill is left free, so that it can make way for what the repairs add or size.
 set held {}
 foreach inst [$block getInsts] {
-    if {![dict exists $free_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {![dict exists $free_cells [$inst getName]] && ![$inst isDoNotTouch]
+            && [[$inst getMaster] getType] ne "CORE_SPACER"} {
         $inst setDoNotTouch 1
         lappend held $inst
     }
@@ -126,12 +129,32 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: repairs may change [dict size $free_cells] cells and [dict size $free_nets] nets"
+set ::free_cells $free_cells
+
+# Fill round each cell that the repairs may change, and round each cell that
+# they added or sized, makes way, as for the patch, so that a cell is sized
+# and legalized where it stands. Held fill sent a flip-flop that grew to the
+# nearest gap wide enough for it, 150 um off, and its clock leaf with it.
+proc clear_fill_for_repairs {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] getType] ne "CORE_SPACER" && (![dict exists $::edit_masters $name]
+                || [dict get $::edit_masters $name] ne [[$inst getMaster] getName])} {
+            lappend names $name
+        }
+    }
+    return [eco_clear_fill $names $::fill_window 1]
+}
 
 proc repair_round {round} {
     begin_edits
+    puts "eco repair round $round: [eco_clear_fill [dict keys $::free_cells] $::fill_window 1] fill cells\
+          make way round the cells that the repairs may change"
     repair_limits -slew_margin $::env(ECO_SLEW_MARGIN)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
     repair_timing -setup -skip_cell_moves -skip_placing_again
+    puts "eco repair round $round: [clear_fill_for_repairs] fill cells make way"
     return [end_edits "eco repair round $round" $::env(RESULTS)/eco_drc.rpt]
 }
 
