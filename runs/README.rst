@@ -177,3 +177,13 @@ routing 370.
      - 0
      - 44,851 (42,371 by the own check)
      - 473,201
+   * - `r15 <r15_eco_fill.rst>`_
+     - eb26df9
+     - ``rmap_displaced`` again, with fill cleared round the repairs' cells: whole sign-off with ``--record``, SIGNOFF PASS, 216 ECO instances, own clock skew 0.268 ns, own checks 6 of 6
+     - +0.398
+     - 0
+     - +0.103
+     - not run (the placement of r12)
+     - 0
+     - not counted here
+     - 473,136
