@@ -33,11 +33,15 @@ check, and ``make eco-equivalence`` found the routed netlist equivalent to the
 revision's RTL. The two registers keep their size and place; the repair
 buffers their outputs.
 
-The same stage makes ``rmap_eta_flag`` with 55 added and 1 moved (56, final.def
-67fce966...), with no miss left on its own extraction. Its ``--record`` run
-was started at the end of this run and its result is not recorded here, so
-the figures of ``rmap_eta_flag`` in ``runs/signoff.csv`` are still r14's and
-a release run would compare the new layout with them.
+The same stage makes ``rmap_eta_flag`` with 55 added and 1 moved (final.def
+67fce966...), with no miss left on its own extraction. ``signoff run
+signoff/rmap_eta_flag.toml -j 8 --record`` (20 min 20 s) gave::
+
+    SIGNOFF PASS rmap_eta_flag: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with 56 ECO instances (54 in r14), setup ss +0.366 ns, hold +0.103 ns and
+113.41 mW, now in ``runs/signoff.csv``. Its own checks and own equivalence
+were not run on this layout.
 
 The base (r12) is unchanged: rebuilt at eb26df9, its final.def is byte for
 byte r12's (5d9a9905...).
