@@ -187,3 +187,13 @@ routing 370.
      - 0
      - not counted here
      - 473,136
+   * - `r16 <r16_metal_lanes.rst>`_
+     - 633f726 with the revision's range test registered in each lane (not kept)
+     - ``rmap_eta_flag`` in metal alone, ninth try, own timing on extracted wires; the range test meets by 0.909 ns, the status bits' reset tap and weak base drivers miss
+     - -1.231
+     - not recorded
+     - +0.115
+     - not run
+     - 0 (router)
+     - as r12, no cell added
+     - as r12
