@@ -437,7 +437,8 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
        stage, and the section Spare cells gives the spares' reason, the late
        changes that the requirements announce. The ECO counts of release 1.1
        are measured anew.
-     - ``make signoff`` from a clean checkout of release 1.1 (not yet run)
+     - ``make signoff`` from a clean checkout of release 1.1 (run r17: all
+       three designs SIGNOFF PASS with ``--release``; ECO counts 56 and 216)
    * - P13
      - The block holds no metal fill and leaves fill to the chip (integration
        notes, Fill and density). A metal-only stepping changes met1 to met4

@@ -318,10 +318,10 @@ total                         2,376  20,315 um2
 
 ``make views`` writes ``DESIGN_spares.csv`` with every spare cell's place,
 orientation and state (free, or taken by a change). In ``rmap_displaced`` 29
-gates of the patch take a spare (run r14). A change in metal alone alters met1
-to met4 and the cuts from mcon to via3 inside the block, with the li1 pads of
-new mcons on cell pins, and keeps via4, met5 and every layer below li1; the
-chip's fill over the block must then be made again on met1 to met4 (section
+gates of the patch take a spare (runs r14 to r17). A change in metal alone
+alters met1 to met4 and the cuts from mcon to via3 inside the block, with the
+li1 pads of new mcons on cell pins, and keeps via4, met5 and every layer below
+li1; the chip's fill over the block must then be made again on met1 to met4 (section
 Fill and density).
 
 Keep-outs and routing layers
@@ -446,25 +446,27 @@ static drop, VDD                0.54%               0.54%               0.54%
 power at tt                     111.9 mW            112.0 mW            112.1 mW
 ==============================  ==================  ==================  ==================
 
-In release 1.1 both revisions are made on the base with spares (runs r12
-and r14), ``rmap_displaced`` with 29 of its new gates on spare cells and
-``rmap_eta_flag`` without spares:
+In release 1.1 both revisions are made on the base with spares,
+``rmap_displaced`` with 29 of its new gates on spare cells and
+``rmap_eta_flag`` without spares. The figures are those of the release run
+r17, whose layouts are byte for byte those of r12 (the base) and r15 (both
+revisions):
 
 ==============================  ==================  ==================  ==================
-figure                          base (r12)          ``rmap_eta_flag``   ``rmap_displaced``
-                                                    (r14)               (r14)
+figure                          base                ``rmap_eta_flag``   ``rmap_displaced``
 ==============================  ==================  ==================  ==================
 scan flops, longest chain       8,043, 776          8,046, 778          8,090, 788
-core_clk insertion, ss / ff     4.446 / 1.669 ns    4.446 / 1.671 ns    4.502 / 1.700 ns
-core_clk skew, ss / ff          0.272 / 0.117 ns    0.272 / 0.119 ns    0.323 / 0.145 ns
+core_clk insertion, ss / ff     4.446 / 1.669 ns    4.446 / 1.671 ns    4.448 / 1.669 ns
+core_clk skew, ss / ff          0.272 / 0.117 ns    0.272 / 0.119 ns    0.268 / 0.114 ns
 static drop, VDD                0.55%               0.55%               0.55%
 power at tt                     113.3 mW            113.4 mW            113.5 mW
 ==============================  ==================  ==================  ==================
 
-``rmap_displaced``'s skew of 0.323 ns misses the specification's 0.30 ns:
-its repairs resized two input registers, whose ungated leaf was then routed
-again and arrives about 0.1 ns later. A chip that takes this revision should
-allow for the wider spread at the slow corner.
+All three meet the specification's 0.30 ns of skew. In run r14 the repairs of
+``rmap_displaced`` had resized two input registers, which held fill then
+moved about 150 um, and its skew reached 0.323 ns; since run r15 the ECO stage
+clears fill round the cells that its repairs may change, and those registers
+keep their size and place.
 
 The insertion delays in these tables are the own clock check's, with a buf_2
 driving the clock pin, as in the section Clocks. Their views are built with
@@ -472,4 +474,4 @@ the same target, for example ``make views
 DESIGN=rmap_eta_flag RESULTS=build/eco/rmap_eta_flag
 PARASITICS=build/signoff/rmap_eta_flag/parasitics``, and all 11 views of each
 read back with 467 signal and 2 supply ports (r10, r09; and on the layouts of
-r12 and r14, with the spare list).
+r12 and r14, and of the release run r17, with the spare list).

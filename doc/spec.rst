@@ -867,7 +867,9 @@ patch's 208, with 47 flops, and repairs), moved 7, resized 9 and removed none:
 same patch would have come to 258, because the spares take room beside the
 new cells, so 29 of its new gates take a free spare of their kind within
 40 um instead: 225 cells added, 12 moved, 7 resized and none removed, 237
-against the limit (run r14).
+against the limit (run r14). Since the ECO stage clears fill round the cells
+that its repairs may change, sign-off counts 213 added, 3 moved, 5 resized and
+none removed: 216 against the limit (runs r15 and r17).
 
 Eta range flag
 ~~~~~~~~~~~~~~
@@ -948,10 +950,13 @@ the index difference from the routed netlist, and up to about 20 a lane if it
 must form them again. Either way the revision stays well below 250 instances.
 On the routed base of r07 the ECO added 51 cells, removed none, resized 2 and
 moved 1: 52 against the limit (run r10; the earlier scripts of r08 came to 66).
-On the base with spares of release 1.1 it takes 10 spares within 40 um, adds
-56 cells, moves 6 and resizes 1: 62 against the limit (run r14). Made in metal
-alone on the spare cells, it misses setup at the slow corner (run r13), so
-the release keeps this ECO.
+On the base with spares of release 1.1 a first try took 10 spares within
+40 um, added 56 cells, moved 6 and resized 1 (62), and missed setup, because a
+spare of fixed drive sat on the base's worst path (run r14); the revision
+therefore takes no spare. Sign-off then counts 55 added, 1 moved, 2 resized
+and none removed: 56 against the limit (runs r15 and r17). Made in metal
+alone on the spare cells, it misses setup and the slew limit at the slow
+corner (runs r13 and r16), so the release keeps this ECO.
 
 Tests of the revisions
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -133,7 +133,10 @@ Known weaknesses
   at the ports and the mutant runs use a flat netlist, so the clock gate
   mutant is caught only by the clock gate check. The mutant check's own proof
   of the loader mutant stops at its limit of 8 frames, so it does not count
-  the proof above.
+  the proof above. In the release run r17 that proof did decide: the mutant
+  check listed the loader mutant (number 100) as proved equivalent and caught
+  20 of 20 control mutants in the base, so only the clock gate mutant
+  survived there; in r12 both counted as survivors.
 * The ring reset sweep holds the take to its edge without delays. In the
   routed block clock and reset delays move each bound by up to about a core
   cycle at the ports, which no simulation here shows.

@@ -197,3 +197,13 @@ routing 370.
      - 0 (router)
      - as r12, no cell added
      - as r12
+   * - `r17 <r17_release.rst>`_
+     - 633f726
+     - release 1.1: ``make signoff`` of all three designs on a clean clone with ``--release``, SIGNOFF PASS each, no own check failed, routed netlists proved; layouts byte for byte r12 and r15 (figures of the base here)
+     - +0.431
+     - 0
+     - +0.103 (shift, ff)
+     - not run (the placement of r12)
+     - 0
+     - 44,626 (42,147 and 2,376 spares by the own check)
+     - 469,952
