@@ -1,6 +1,6 @@
-# synth.tcl for an ECO: the same script and settings, built like an earlier run
-# Words as for synth.tcl, and like FILE (the earlier run's choices, or none).
-# Every run writes its own choices for a later one.
+# Synthesis of an ECO revision, built like an earlier run
+
+# Words as for synth.tcl, and like FILE (the earlier run's choices, or none)
 set eco_settings [dict create {*}$argv]
 set eco_like [dict get $eco_settings like]
 
@@ -16,4 +16,5 @@ if {$eco_like ne "none"} {
 
 source [file join [file dirname [info script]] synth.tcl]
 
+# Choices of this run, for a later one
 report_choices > [dict get $eco_settings out]/choices.txt

@@ -1,8 +1,7 @@
-# Synthesis of the ECO revisions with gatesyn, by synth.tcl and the base's settings
-# Included after synthesis.mk, whose libraries, constraints and threads it takes.
-#   make build/eco/base/synth.v            the base again, with the choices of its build
-#   make build/eco/rmap_displaced/synth.v  a revision, built like the base (synthesize -like)
+# Synthesis of the ECO revisions with gatesyn
 
+# Libraries, constraints and threads come from synthesis.mk, which is included
+# first.
 ECO_SYNTH_BASE := build/eco/base
 
 # $(call eco_gatesyn,FOLDER,FILE LIST,INCLUDES,CHOICES OR none)
@@ -27,6 +26,7 @@ $(ECO_SYNTH_BASE)/synth.v: $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) $(ECO_SYNTH_
 	$(call eco_gatesyn,$(@D)/syn,$(@D)/syn/files.f,$(RTL_INCLUDES),none)
 	cp $(@D)/syn/synth.v $@
 
+# A revision, built like the base (synthesize -like)
 .PRECIOUS: build/eco/%/synth.v
 
 build/eco/%/synth.v: build/eco/%/design.json $(ECO_SYNTH_BASE)/synth.v $(SYNTH_SDC) $(ECO_SYNTH_SCRIPTS) $(SRAM_LIB_RUN)

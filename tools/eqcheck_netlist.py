@@ -1,16 +1,16 @@
 #!/usr/bin/env python3
-"""Copy a netlist for eqcheck: outputs that the reference lacks become wires,
-and cells that carry no logic (taps, fill, decaps, antenna diodes, unused
-spare cells) are dropped."""
+"""Copy of a netlist for eqcheck."""
 import argparse
 import re
 
-parser = argparse.ArgumentParser()
+parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("netlist")
 parser.add_argument("output")
 parser.add_argument("--top", required=True)
-parser.add_argument("--remove-port", action="append", default=[])
-parser.add_argument("--drop-cells", default=r"sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap|diode)_\w+")
+parser.add_argument("--remove-port", action="append", default=[],
+                    help="output that the reference lacks, made a wire in the copy")
+parser.add_argument("--drop-cells", default=r"sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap|diode)_\w+",
+                    help="cells that carry no logic (taps, fill, decaps, antenna diodes), dropped from the copy")
 parser.add_argument("--spare-cells", default=r"spare_\d+_\d+_\w+",
                     help="names of spare cells, dropped while every data input is on a tie net")
 parser.add_argument("--spare-tie", default=r"spare_\d+_\d+_tie_lo")

@@ -1,15 +1,13 @@
-# Equivalence of a netlist with the RTL, by eqcheck.
-#   make equivalence                              build/rmap/synth.v against the RTL
-#   make equivalence EQ_NETLIST=build/rmap/final.v   a later netlist of the same synthesis, placed or routed
-#   make equivalence EQ_NETLIST=N.v EQ_NAME=NAME EQ_RTL="FILES" EQ_STAGES=DIR
-#                                                 a netlist of changed RTL, with that RTL's synthesis hints
-#   make equivalence-bad                          small routed netlists with planted faults, which must fail
+# Equivalence of a netlist with the RTL, by eqcheck
 
 ifndef SYNTHESIS_MK
 include $(dir $(lastword $(MAKEFILE_LIST)))synthesis.mk
 endif
 EQUIVALENCE_GOAL := $(.DEFAULT_GOAL)
 
+# The synthesized netlist by default, or a later netlist of the same synthesis
+# (EQ_NETLIST=build/rmap/final.v). A netlist of changed RTL also needs EQ_NAME,
+# EQ_RTL and EQ_STAGES, the hints of that RTL's synthesis.
 EQ_NETLIST ?= $(SYNTH_OUT)
 EQ_RTL ?= $(RTL_FILES)
 EQ_NAME ?= $(basename $(notdir $(EQ_NETLIST)))

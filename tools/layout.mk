@@ -1,8 +1,4 @@
-# Layout tool: laypnr, which takes OpenROAD's command line and Tcl.
-# Each stage script of flow/ runs in a session of its own on LAYOUT_THREADS
-# threads, under the tool's run record. A stage fails where the tool would drop
-# or guess a constraint or setting (an SDC object that matches nothing, say),
-# and on the checks named for it below.
+# Layout in laypnr, which takes OpenROAD's commands
 
 LAYOUT_THREADS := 8
 
@@ -33,8 +29,10 @@ LAYOUT_CHECKS_9_balance := placement power_grid routed route_violations antennas
 LAYOUT_CHECKS_10_final := placement power_grid routed route_violations antennas
 LAYOUT_CHECKS_11_eco := placement power_grid timed routed route_violations antennas
 
-# $(call layout_stage,STAGE,SCRIPT) runs flow/SCRIPT.tcl and records the run in
-# $(RESULTS)/STAGE.run.json.
+# $(call layout_stage,STAGE,SCRIPT) runs flow/SCRIPT.tcl in a session of its
+# own and records the run in $(RESULTS)/STAGE.run.json. The stage fails where
+# the tool would drop or guess a constraint or setting (an SDC object that
+# matches nothing, say), and on the checks named for it above.
 layout_stage = STAGE_SCRIPT=flow/$(2).tcl STAGE_CHECKS="$(LAYOUT_CHECKS_$(1))" LAYOUT_ALLOW="$(LAYOUT_ALLOW)" \
     laypnr -threads $(LAYOUT_THREADS) -no_splash --run-record $(RESULTS)/$(1).run.json --no-guess \
     -exit tools/layout_stage.tcl

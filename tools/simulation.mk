@@ -1,9 +1,4 @@
-# Simulation of the top-level testbench: Verilator, as sign-off runs it, and
-# Poppy for four-state runs.
-#   make -f tools/simulation.mk bench TEST=workload [SEED=1]
-#   make -f tools/simulation.mk benches              every run of the bench key in design.json
-#   make -f tools/simulation.mk bench4 TEST=core_reset [SEED=3] [NETLIST=build/rmap/synth.v]
-#   make -f tools/simulation.mk cases                the model's self-test and tests/cases
+# Testbench runs, by make -f tools/simulation.mk
 
 PDK_ROOT ?= /opt/pdk
 DESIGN_JSON ?= design.json
@@ -36,12 +31,14 @@ $(SIM_BINARY): $(RTL_FILES) $(BENCH_FILES) $(DESIGN_JSON)
 	    --Mdir $(SIM_BUILD) -o rmap_tb $(SIM_SOURCES) > $(SIM_BUILD)/build.log 2>&1 \
 	    || (grep -E '%Error' $(SIM_BUILD)/build.log | head -30; exit 1)
 
+# One run in Verilator, as sign-off runs it (TEST=workload SEED=1)
 bench: $(SIM_BINARY)
 	$(SIM_BINARY) +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(SIM_DIR)/$(TEST)_$(SEED).log 2>&1; \
 	    grep -E '^(ERROR|FIGURE|BENCH|test |watchdog)' $(SIM_DIR)/$(TEST)_$(SEED).log | head -60; \
 	    grep -E '^BENCH' $(SIM_DIR)/$(TEST)_$(SEED).log | tail -1 | grep -qx 'BENCH PASS'
 
-# one line per run: its plusargs, the verdict and the wall time
+# Every run of the bench key in design.json, a line each with its plusargs,
+# the verdict and the wall time
 benches: $(SIM_BINARY)
 	@python3 -c 'import json,sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(DESIGN_JSON) | \
 	while read -r plusargs; do \
@@ -53,7 +50,8 @@ benches: $(SIM_BINARY)
 	    printf '%-32s %-11s %6.2f s\n' "$$plusargs" "$${verdict:-no verdict}" $$(awk "BEGIN { print $$end - $$start }"); \
 	done
 
-# four-state, on the RTL or on a netlist with the kit's cell models
+# Four-state run in Poppy, on the RTL or on a netlist (NETLIST=build/rmap/synth.v)
+# with the kit's cell models
 NETLIST ?=
 DESIGN_SOURCES := $(if $(NETLIST),-nospecify $(NETLIST),$(RTL_FILES))
 
@@ -65,6 +63,7 @@ bench4:
 	    grep -E '^(ERROR|FIGURE|BENCH|test |watchdog)' $(SIM_DIR)/poppy/$(TEST)_$(SEED).log | head -60; \
 	    grep -E '^BENCH' $(SIM_DIR)/poppy/$(TEST)_$(SEED).log | tail -1 | grep -qx 'BENCH PASS'
 
+# The model's self-test and the cases of tests/cases
 cases:
 	python3 model/rmap_model.py
 	python3 model/make_cases.py --out tests/cases

@@ -1,4 +1,5 @@
-# Mapping of an ECO patch's gates onto the spare kinds, with gatesyn
+# Mapping of an ECO patch's gates onto the spare kinds
+
 # Words: liberty FILE in FILE out FILE cells "CELL.." sdc FILE
 array set option $argv
 

@@ -1,6 +1,4 @@
-# Synthesis with gatesyn.
-#   make synth                   build/rmap/synth.v at LANES = 4, with its reports
-#   make synth-lanes LANES=3     build/syn/lanes3/ only, for the cell count
+# Synthesis with gatesyn
 
 SYNTHESIS_MK := $(lastword $(MAKEFILE_LIST))
 TOOLS_DIR := $(patsubst %/,%,$(dir $(SYNTHESIS_MK)))
@@ -27,6 +25,8 @@ SRAM_LIB_RUN := build/syn/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 RTL_INCLUDES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
 
+# synth makes build/rmap/synth.v at LANES = 4 with its reports. synth-lanes
+# (LANES=3, say) fills only build/syn/lanes3/, for the cell count.
 .PHONY: synth synth-lanes
 synth: $(SYNTH_OUT)
 synth-lanes: build/syn/lanes$(LANES)/synth.v
