@@ -1,6 +1,4 @@
 // Cells as the formal proofs see them
-// The clock gate opens while its latched enable is high. The SRAM is a black
-// box, whose outputs the proofs leave free.
 
 module sky130_fd_sc_hd__sdlclkp_1 (
   input  wire CLK,
@@ -21,6 +19,7 @@ module sky130_fd_sc_hd__sdlclkp_1 (
 
 endmodule
 
+// The SRAM's outputs are left free.
 (* blackbox *)
 module sky130_sram_1kbyte_1rw1r_32x256_8 (
   input  wire        clk0,

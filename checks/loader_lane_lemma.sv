@@ -1,6 +1,4 @@
-// While the table loader reads, the lane field on its input bus is the lane
-// that it took. The proof script cuts the ring bridge's levels and held fields
-// free, and the SRAM outputs are free as well.
+// Lane field of the table loader while it reads
 module rmap_loader_lane_lemma #(
   parameter int LANES = 4
 ) (
@@ -25,6 +23,8 @@ module rmap_loader_lane_lemma #(
   logic [7:0]               ring_out_data;
   logic [2*LANES+2:0]       scan_out;
 
+  // The proof script cuts the ring bridge's levels and held fields free, and
+  // the SRAM outputs are free as well.
   rmap #(
     .LANES (LANES)
   ) dut (
@@ -66,6 +66,8 @@ module rmap_loader_lane_lemma #(
     end
   end
 
+  // While the loader reads, the lane field on its input bus is the lane that
+  // it took.
   always_comb begin
     if (core_cycles == 5'd31 && dut.u_loader.state == dut.u_loader.STATE_READ) begin
       assert (dut.u_loader.station_in_lane == dut.u_loader.station_out_lane);

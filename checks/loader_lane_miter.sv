@@ -1,9 +1,4 @@
-// The table loader and the control station against the same pair with a
-// variant of the loader. The station chain between them is free, except that
-// while the loader reads, its lane field holds the lane that the loader took,
-// which the lemma proves for the whole design. Every output of the two pairs
-// must agree but the loaders' lane fields, which go only to the control
-// stations.
+// Table loader and control station against a pair with a variant loader
 module rmap_loader_lane_miter #(
   parameter int LANES = 4
 ) (
@@ -42,6 +37,8 @@ module rmap_loader_lane_miter #(
   );
 
   // Outputs of one pair
+  // Every output must agree but the loader's lane field, which goes only to
+  // the control station.
   typedef struct packed {
     logic             acknowledge_level;
     logic             acknowledge_refused;
@@ -195,6 +192,9 @@ module rmap_loader_lane_miter #(
   );
 
   // Lane field during a read, from the lemma
+  // The station chain between the pairs is free, except that while the loader
+  // reads, its lane field holds the lane that the loader took. The lemma
+  // proves this for the whole design.
   always_comb begin
     if (u_loader_reference.state == u_loader_reference.STATE_READ) begin
       assume (chain_lane == reference_return_lane);

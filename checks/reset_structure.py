@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Asynchronous set and clear pins of a gate netlist, held to the reset synchronizers' first stages."""
+"""Asynchronous set and clear pins, held to the reset synchronizers' first stages."""
 
 import argparse
 import re

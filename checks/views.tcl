@@ -1,5 +1,6 @@
-# Timer part of the hand-off view check, which prints what it finds after marker words
+# Timer part of the hand-off view check
 
+# Every finding is printed after a marker word, for the Python part to read.
 proc marker {text} {
     puts "views-check $text"
 }

@@ -1,10 +1,6 @@
-# ECO revisions: patched copies of the frozen RTL and bench, their synthesis and sign-off
-#   make eco-rtl ECO=rmap_displaced      build/eco/rmap_displaced/rtl/, tb/ and design.json
-#   make eco-synth ECO=rmap_displaced    its synthesis, and its size against the base's synthesis
-#   make eco-bench ECO=rmap_displaced    sign-off of its design and bench
-#   make eco-ci                          both revisions, sign-off of the design, bench and mutants
-# ECO names one revision or several, and all of them when it is not given.
+# Patched sources of the ECO revisions, their synthesis and sign-off
 
+# ECO names one revision or several, and all of them when it is not given.
 ECO_REVISIONS := rmap_displaced rmap_eta_flag
 ECO ?= $(ECO_REVISIONS)
 ECO_BUILD := build/eco
@@ -14,6 +10,8 @@ ECO_JOBS ?= $(SIGNOFF_JOBS)
 .PHONY: eco-rtl eco-synth eco-bench eco-ci FORCE
 .PRECIOUS: $(ECO_BUILD)/%/sources.stamp $(ECO_BUILD)/%/design.json $(ECO_BUILD)/%/size.txt
 
+# eco-rtl makes build/eco/REVISION/rtl/, tb/ and design.json, and eco-synth
+# the revision's synthesis and its size against the base's.
 eco-rtl: $(foreach revision,$(ECO),$(ECO_BUILD)/$(revision)/design.json)
 eco-synth: $(foreach revision,$(ECO),$(ECO_BUILD)/$(revision)/size.txt)
 
@@ -55,6 +53,7 @@ eco-bench: $(foreach revision,$(ECO),$(ECO_BUILD)/$(revision)/design.json)
 	done; \
 	exit $$status
 
+# Design, bench and mutants of both revisions, for CI
 eco-ci: $(foreach revision,$(ECO_REVISIONS),$(ECO_BUILD)/$(revision)/design.json)
 	status=0; \
 	for revision in $(ECO_REVISIONS); do \

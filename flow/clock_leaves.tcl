@@ -1,6 +1,6 @@
-# Leaves of the core_clk tree: the gate copies and the buffers of the ungated
-# registers at the taps, and the registers and SRAM pins below each
+# Leaves of the core_clk tree
 
+# Register and SRAM pins below a leaf, through its clock buffers
 proc leaf_sinks {net} {
     set sinks {}
     foreach pin [$net getITerms] {

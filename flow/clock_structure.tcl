@@ -1,4 +1,4 @@
-# Top level of the core_clk tree: trunk, taps and gate copies, placed from the floorplan
+# Top level of the core_clk tree, placed from the floorplan
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -1,4 +1,4 @@
-# Both modes at the slow and fast corners, with wires estimated by the PDK's extraction rules
+# Both modes at the slow and fast corners
 
 read_liberty $::env(SLOW_LIB)
 read_liberty $::env(SRAM_LIB_RUN)

@@ -1,11 +1,7 @@
 # Layout of the ECO revisions, each on the routed database of the base
-#   make eco-layout ECO=rmap_eta_flag BASE=build/rmap   final.def, final.v and final.gds in build/eco/rmap_eta_flag/
-#   make eco-patch ECO=rmap_eta_flag                    the functional patch alone
-#   make eco-metal ECO=rmap_eta_flag                    the same revision in metal alone, on the base's spare
-#                                                       cells, in build/eco/metal/rmap_eta_flag/
-#   make eco-equivalence ECO=rmap_eta_flag              the routed netlist against the revision's RTL
-# Included after eco/eco.mk, whose revision list, ECO and ECO_BUILD it takes.
 
+# The revision list, ECO and ECO_BUILD come from eco/eco.mk, which is included
+# first.
 include tools/eco_layout.mk
 
 BASE ?= build/rmap
@@ -48,6 +44,9 @@ SPARE_MAP_CELLS := $(filter-out sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__conb_
     $(foreach word,$(SPARE_TILE),$(if $(filter sky130%,$(word)),,$(word))),$(SPARE_TILE))
 export ECO_METAL_LAYERS
 
+# eco-layout leaves final.def, final.v and final.gds in build/eco/REVISION/,
+# and eco-metal builds the metal-only form on the base's spare cells in
+# build/eco/metal/REVISION/.
 .PHONY: eco-patch eco-layout eco-equivalence eco-metal
 .PRECIOUS: $(METAL_BUILD)/%/patch_arrivals.tsv $(METAL_BUILD)/%/patch_logic.v $(METAL_BUILD)/%/patch_ports.tsv \
     $(METAL_BUILD)/%/patch_mapped.v $(METAL_BUILD)/%/metal_patch.tcl $(METAL_BUILD)/%/metal.stamp $(METAL_BUILD)/%/final.odb \

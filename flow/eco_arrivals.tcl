@@ -1,5 +1,4 @@
-# Times at the slow corner of the nets that a metal-only patch reads and drives,
-# on the base's extracted wires, for the mapping of its gates
+# Arrivals on the base of a metal-only patch's inputs
 
 set results $::env(RESULTS)
 read_db $::env(ECO_BASE)/final.odb

@@ -1,4 +1,4 @@
-# Patch commands and the placement, clock and scan steps of an ECO on the routed rmap
+# ECO steps on the routed rmap
 
 set ::eco_new {}
 set ::eco_flops {}

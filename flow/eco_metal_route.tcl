@@ -1,9 +1,7 @@
-# Routing of the touched nets alone, every other wire held where it is
-# This session reads the patched DEF and is thrown away: the router would
-# otherwise move neighbouring wires too, and marking them fixed does not hold
-# them. Every untouched signal net becomes a special net with its own shapes,
-# which the router treats as obstacles.
+# Routing of the touched nets alone
 
+# This session reads the patched DEF and is thrown away, because the router
+# would otherwise move neighbouring wires too.
 set results $::env(RESULTS)
 read_lef $::env(LAYOUT_TECH_LEF)
 read_lef $::env(LAYOUT_CELL_LEF)
@@ -31,6 +29,9 @@ foreach list {touched_nets.txt released_nets.txt} {
 }
 
 # Held nets
+# Marking a wire fixed does not keep the router off it, so every untouched
+# signal net becomes a special net with its own shapes, which the router treats
+# as obstacles.
 set held 0
 set shape [odb::dbShape]
 foreach net [$block getNets] {

@@ -1,4 +1,4 @@
-"""Flat gate-level netlists, cell functions from Liberty, and bit-parallel simulation for the ECO scripts."""
+"""Gate netlists, Liberty functions and simulation for the ECO scripts."""
 
 import random
 import re

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Functional patch of the routed rmap from the synthesis of a changed RTL, written as Tcl for flow/eco_layout.tcl."""
+"""Functional patch of the routed rmap from a changed RTL's synthesis, as Tcl."""
 
 import argparse
 import itertools

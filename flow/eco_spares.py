@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Metal-only form of an ECO patch, built from the spare cells of the routed base.
-
-  eco_spares.py logic --patch P --out LOGIC.v --ports PORTS.tsv
-      the patch's new gates as one module of library cells, for synthesis to
-      map onto the spare kinds
-  eco_spares.py assign --patch P --mapped MAPPED.v --ports PORTS.tsv --def BASE.def --lef LEF..
-      --reach UM --out METAL.tcl --report REPORT
-      each mapped cell and new flip-flop on the nearest free spare of its kind
-"""
+"""Metal-only form of an ECO patch on the base's spare cells."""
 
 import argparse
 import re
@@ -621,28 +613,31 @@ def constraints(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    timing = commands.add_parser("sdc")
+    timing = commands.add_parser("sdc", help="constraints for the mapping, from the patch's arrivals on the base")
     timing.add_argument("--ports", required=True)
     timing.add_argument("--arrivals", required=True)
     timing.add_argument("--period", type=float, required=True)
     timing.add_argument("--latency", type=float, required=True)
     timing.add_argument("--wire-margin", type=float, required=True)
     timing.add_argument("--out", required=True)
-    first = commands.add_parser("logic")
+    first = commands.add_parser("logic", help="the patch's new gates as one module of assignments, for synthesis "
+                                "to map onto the spare kinds")
     first.add_argument("--patch", required=True)
     first.add_argument("--liberty", nargs="+", required=True)
     first.add_argument("--out", required=True)
     first.add_argument("--ports", required=True)
-    second = commands.add_parser("assign")
+    second = commands.add_parser("assign", help="each mapped cell and new flip-flop on the nearest free spare "
+                                 "of its kind, written as Tcl")
     second.add_argument("--patch", required=True)
     second.add_argument("--mapped", required=True)
     second.add_argument("--ports", required=True)
     second.add_argument("--liberty", nargs="+", required=True)
     second.add_argument("--def", dest="def_file", required=True)
     second.add_argument("--lef", nargs="+", required=True)
-    second.add_argument("--reach", type=float, required=True)
+    second.add_argument("--reach", type=float, required=True,
+                        help="um that a spare may lie outside the box of the pins that it joins")
     second.add_argument("--prefix", default="metal")
     second.add_argument("--base-weight", type=float, default=2.0,
                         help="weight of the distance from a spare to the nearest pin of a base net that it reads or drives")

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Put the new wiring of the touched nets into the patched DEF, and nothing else.
-
-Usage: eco_splice.py PATCHED.def ROUTED.def TOUCHED.txt OUTPUT.def
-"""
+"""New wiring of the touched nets, put into the patched DEF alone."""
 
 import re
 import sys
@@ -46,6 +43,8 @@ def pins(lines):
 
 
 def main():
+    if len(sys.argv) != 5:
+        sys.exit("usage: eco_splice.py PATCHED.def ROUTED.def TOUCHED.txt OUTPUT.def")
     patched, routed, touched_path, output = sys.argv[1:]
     touched = [line.strip() for line in open(touched_path) if line.strip()]
     head, entries, order, tail = net_entries(patched)

@@ -1,6 +1,4 @@
-# GDS of rmap: the routed DEF with the layouts of the cells and the SRAM
-# Run as: klayout -zz -r flow/gds.py -rd def_file=... -rd out=... -rd tech_lef=...
-#   -rd cell_lef=... -rd sram_lef=... -rd layer_map=... -rd cell_gds=... -rd sram_gds=...
+# GDS of the routed rmap, merged in KLayout
 
 import os
 
@@ -11,6 +9,8 @@ PIN_DATATYPE = 16
 DRAWING_DATATYPE = 20
 
 # Reader settings from the platform's layer map
+# KLayout defines def_file, out, tech_lef, cell_lef, sram_lef, layer_map,
+# cell_gds and sram_gds from the -rd options of its command line.
 technology = pya.Technology()
 technology.load(layer_map)
 options = technology.load_layout_options

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Checks that a sign-off run's parasitics belong to the routed DEF that the views are made from.
-
-Usage: handoff_parasitics.py FINAL.def PARASITICS CORNER..
-"""
+"""Check that a sign-off run's parasitics belong to the views' routed DEF."""
 
 import hashlib
 import json
@@ -11,6 +8,8 @@ from pathlib import Path
 
 
 def main():
+    if len(sys.argv) < 3:
+        sys.exit("usage: handoff_parasitics.py FINAL.def PARASITICS CORNER..")
     definition, folder, corners = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3:]
     for corner in corners:
         spef = folder / f"{corner}.spef"

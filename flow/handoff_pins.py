@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Pins of the routed block by edge, in order, as runs of one port's bits.
-
-Usage: handoff_pins.py FINAL.def OUT.csv
-"""
+"""Pins of the routed block by edge, as runs of one port's bits."""
 
 import csv
 import re
@@ -47,6 +44,8 @@ def edge_of(x, y, die):
 
 
 def main():
+    if len(sys.argv) < 3:
+        sys.exit("usage: handoff_pins.py FINAL.def OUT.csv")
     definition, out = sys.argv[1:3]
     die, pins = read_pins(definition)
 

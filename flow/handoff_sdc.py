@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Standalone integration SDC from the constraints as the timer wrote them out.
-
-Usage: handoff_sdc.py EVALUATED SOURCE INTEGRATION LIBERTY_SDC
-"""
+"""Standalone integration SDC from the timer's written constraints."""
 
 import re
 import sys
@@ -10,6 +7,8 @@ from pathlib import Path
 
 
 def main():
+    if len(sys.argv) < 5:
+        sys.exit("usage: handoff_sdc.py EVALUATED SOURCE INTEGRATION LIBERTY_SDC")
     evaluated, source, integration, liberty = sys.argv[1:5]
     lines = Path(evaluated).read_text().splitlines()
 

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells of the routed block: place, cell, and whether a change has taken them.
-
-Usage: handoff_spares.py FINAL.def OUT.csv
-"""
+"""Spare cells of the routed block, with place, cell and whether one is taken."""
 
 import csv
 import re
@@ -15,6 +12,8 @@ SCAN = {"CLK", "SCD", "SCE"}
 
 
 def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: handoff_spares.py FINAL.def OUT.csv")
     def_path, output = sys.argv[1:]
     units = None
     places = {}

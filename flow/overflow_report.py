@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Where a global route overflows, by 100 um bin, and which spare cells and
-routed nets of a revision lie in its gcells.
-
-Usage: overflow_report.py CONGESTION_REPORT DEF [TOUCHED_NETS]
-"""
+"""Global-route overflow by 100 um bin, and the spare cells and nets inside."""
 
 import re
 import sys
@@ -13,6 +9,8 @@ BOX = re.compile(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
 
 
 def main():
+    if len(sys.argv) < 3:
+        sys.exit("usage: overflow_report.py CONGESTION_REPORT DEF [TOUCHED_NETS]")
     report, def_path = sys.argv[1:3]
     touched = set(line.strip() for line in open(sys.argv[3])) if len(sys.argv) > 3 else set()
     boxes = []

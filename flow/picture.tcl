@@ -1,5 +1,4 @@
-# Picture of the placed or routed rmap, or of its global-route congestion,
-# drawn by OpenROAD's viewer
+# Picture of the placed or routed rmap in OpenROAD's viewer
 
 read_lef $::env(LAYOUT_TECH_LEF)
 read_lef $::env(LAYOUT_CELL_LEF)

@@ -1,4 +1,4 @@
-# Edits on the routed rmap: extraction for both corners, and a new route of what the edits touched
+# Extraction and routing after edits on the routed rmap
 
 # The maximum rules time the slow scenes and the minimum ones the fast scenes.
 # Each extraction is written out and read back for its own scenes, and the

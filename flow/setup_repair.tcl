@@ -1,8 +1,8 @@
 # Setup repair held to the fan-in of the ends that fail
+
 # Unbounded, setup repair on a placement resizes most cells of the design and
 # rebuffers thousands of nets, mostly on paths that already meet. Every other
 # cell is kept from it for the call, so only the failing cones change.
-
 proc repair_failing_setup {} {
     set failing {}
     foreach path [find_timing_paths -path_delay max -group_path_count 1000 -slack_max 0.0] {

@@ -1,15 +1,13 @@
 #!/usr/bin/env python3
-"""Write the gcells that overflow in a global route's congestion report as
-boxes in microns, one line each, for the spare cells to keep clear of.
-
-Usage: spare_keepout.py CONGESTION_REPORT RUN OUTPUT
-"""
+"""Overflowing gcells of a global route, for the spare cells to keep clear of."""
 
 import re
 import sys
 
 
 def main():
+    if len(sys.argv) != 4:
+        sys.exit("usage: spare_keepout.py CONGESTION_REPORT RUN OUTPUT")
     report, run, output = sys.argv[1:]
     boxes = set()
     pattern = re.compile(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Rewrite a stage's stamp only when the content of its inputs has changed.
-
-Usage: stamp.py STAMP FILE.. [-- NAME=VALUE..]
-"""
+"""Rewrite a stage's stamp only when its inputs have changed."""
 
 import hashlib
 import sys
@@ -10,6 +7,8 @@ from pathlib import Path
 
 
 def main():
+    if len(sys.argv) < 2:
+        sys.exit("usage: stamp.py STAMP FILE.. [-- NAME=VALUE..]")
     arguments = sys.argv[1:]
     stamp = Path(arguments.pop(0))
     files, values = arguments, []

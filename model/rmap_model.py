@@ -1,13 +1,12 @@
 #!/usr/bin/env python3
-"""Reference model of rmap and its revisions, after the Tatoosh-RMAP specification (Function,
-Revisions) and interface (Registers)."""
+"""Reference model of rmap and its revisions."""
 
 LANES = 4
 LAYERS = 8
 RINGS = 8
 SECTORS = 8
 
-# register addresses
+# register addresses (Tatoosh-RMAP interface, section Registers)
 CONTROL = 0x00
 STATUS = 0x01
 ETA_BASE = 0x02
@@ -71,7 +70,8 @@ class Lane:
 
 
 class Rmap:
-    """Register state, tables and request arithmetic of one chip."""
+    """Register state, tables and request arithmetic of one chip, after the
+    Tatoosh-RMAP specification, sections Function and Revisions."""
 
     def __init__(self, revision="base"):
         if revision not in REVISIONS:

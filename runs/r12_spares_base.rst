@@ -13,7 +13,10 @@ then the seven own checks and the project's equivalence check.
 
     SIGNOFF PASS rmap: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     checks: 0 of 7 failed
-    eqcheck: Verdict: EQUIVALENT (exit 0) ... scan_en=0 ... boxes, compared at their pins alone: 8
+
+The equivalence check proved the netlist equal to the RTL, with ``scan_en``
+held at 0 and the eight SRAM macros compared at their pins. Its verdict line
+is in ``tools/logs/r12_equivalence.txt``.
 
 The record check is not applicable because the run wrote the base's figures
 into ``runs/signoff.csv``. The release run compares with them. The report's

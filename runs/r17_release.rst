@@ -16,15 +16,16 @@ layout on 8 threads, and ``make`` exited with 0.
 
     SIGNOFF PASS rmap: 30 passed; not applicable: frozen, rebuilt, levels, faults
     checks: 0 of 7 failed
-    Verdict: EQUIVALENT (exit 0)
     SIGNOFF PASS rmap_displaced: 31 passed; not applicable: rebuilt, levels, faults
     checks: 0 of 6 failed
     all floorplan and scan targets met
-    Verdict: EQUIVALENT (exit 0)
     SIGNOFF PASS rmap_eta_flag: 31 passed; not applicable: rebuilt, levels, faults
     checks: 0 of 6 failed
     all floorplan and scan targets met
-    Verdict: EQUIVALENT (exit 0)
+
+Each routed netlist was proved equal to its RTL, the base's to the frozen RTL
+and each revision's to its patched RTL, register by register. The checker's
+verdict lines are in ``tools/logs/r17_equivalence.txt``.
 
 The report's lines of all three designs, the ECO stage's counts and the own
 checks' lines are in ``r17_signoff_excerpt.txt``. The ``record`` check of each
