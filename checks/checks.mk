@@ -1,8 +1,4 @@
 # The project's own checks, beside sign-off
-#   make checks          every check on the current build
-#   make checks-bad      every check on its deliberately bad case in tests/cases
-# Until the routed DEF exists, the layout checks can be pointed at the placed
-# one: make checks FINAL_DEF=build/rmap/5_3_dplace.def
 
 CHECKS_MK_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 include $(CHECKS_MK_DIR)/../tools/checks_sim.mk
@@ -14,6 +10,8 @@ CHECKS_DIR ?= build/checks
 CHECKS_THREADS ?= 3
 
 # Inputs
+# Until the routed DEF exists, the layout checks can take the placed one
+# (FINAL_DEF=build/rmap/5_3_dplace.def).
 FINAL_DEF ?= $(RESULTS)/final.def
 SYNTH_NETLIST ?= $(RESULTS)/synth.v
 SCAN_DEF ?= $(FINAL_DEF)
@@ -71,7 +69,7 @@ CHECK_TARGETS := check-scan check-reset-state check-reset-structure check-sizes 
     check-clock-gates check-loader-lane
 BAD_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
 
-.PHONY: checks checks-bad cell-origins $(CHECK_TARGETS) $(BAD_TARGETS)
+.PHONY: checks checks-bad cell-origins power-units $(CHECK_TARGETS) $(BAD_TARGETS)
 
 # Every check runs, and the target fails at the end if any of them failed.
 checks checks-bad:
@@ -136,6 +134,20 @@ check-loader-lane:
 # to the final one.
 cell-origins:
 	@$(CHECK_PYTHON)/cell_origins.py --results $(RESULTS) --lef $(CHECKS_LEFS) --out $(CHECKS_DIR)/cell_origins.txt
+
+# Power by group, unit and net
+# A table, not a check: it reads the sign-off's power run of one design
+# (POWER_SIGNOFF) with the layout and parasitics of that run.
+POWER_SIGNOFF ?= build/signoff/rmap
+power-units:
+	@mkdir -p $(CHECKS_DIR)
+	POWER_LIB=$(CHECKS_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	POWER_MACRO_LIBS="$(wildcard $(POWER_SIGNOFF)/power/macro*.lib)" \
+	POWER_ODB=$(POWER_SIGNOFF)/layout/final.odb POWER_SPEF=$(POWER_SIGNOFF)/parasitics/tt_025C_1v80.spef \
+	POWER_NETS=$(CHECKS_DIR)/power_nets.tsv $(CHECKS_TIMER) $(CHECKS_MK_DIR)/power_nets.tcl > $(CHECKS_DIR)/power_nets.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/power_nets.log; exit 1; }
+	@$(CHECK_PYTHON)/power_units.py --signoff $(POWER_SIGNOFF) --nets $(CHECKS_DIR)/power_nets.tsv \
+	    --out $(CHECKS_DIR)/power_units.txt
 
 # Bad cases
 # Each check must refuse its case with exit code 1 and name the planted fault.
