@@ -146,6 +146,36 @@ module rmap_lane #(
     .gated_clock (sram_clock)
   );
 
+  // Configuration and write data clocks
+  // The reach registers of the layer units and the SRAM write data registers
+  // hold still in traffic. The reach gate opens while a station access passes
+  // and in the cycle after it, which lets the reach follow a write one edge
+  // later, and in reset and the cycle after it, because a reset of one cycle
+  // clears the station at the same edge. The write data gate opens for a
+  // table access. The two groups stand far apart, so each has a gate and a
+  // short leaf of its own.
+  logic config_clock;
+  logic config_refresh;
+  logic write_clock;
+
+  rmap_clock_gate u_config_gate (
+    .clock       (core_clk),
+    .enable      (core_reset || config_refresh || station_in_valid || station_out_valid),
+    .test_enable (scan_mode),
+    .gated_clock (config_clock)
+  );
+
+  always_ff @(posedge config_clock) begin
+    config_refresh <= core_reset;
+  end
+
+  rmap_clock_gate u_write_gate (
+    .clock       (core_clk),
+    .enable      (table_request),
+    .test_enable (scan_mode),
+    .gated_clock (write_clock)
+  );
+
   // Eta port 0 pin registers
   logic        eta_port0_select_n;
   logic        eta_port0_write_n;
@@ -164,7 +194,10 @@ module rmap_lane #(
 
   always_ff @(posedge datapath_clock) begin
     eta_port0_address <= table_request ? table_word : {lookup_eta_index, 1'b0};
-    eta_port0_data    <= table_data;
+  end
+
+  always_ff @(posedge write_clock) begin
+    eta_port0_data <= table_data;
   end
 
   // Eta port 1 pin registers
@@ -201,7 +234,10 @@ module rmap_lane #(
 
   always_ff @(posedge datapath_clock) begin
     curvature_port0_address <= table_request ? table_word : lookup_curvature;
-    curvature_port0_data    <= table_data;
+  end
+
+  always_ff @(posedge write_clock) begin
+    curvature_port0_data <= table_data;
   end
 
   // Tables
@@ -267,6 +303,7 @@ module rmap_lane #(
   for (genvar layer = 0; layer < 8; layer++) begin : g_layer
     rmap_layer_unit u_layer (
       .clock         (datapath_clock),
+      .config_clock  (config_clock),
       .reset         (core_reset),
       .z             (nominal_z[8*layer +: 8]),
       .bend          (curvature_data[4*layer +: 4]),

@@ -6,6 +6,7 @@
 // needs no beat marker, and an empty beat loads zero ring selects.
 module rmap_layer_unit (
   input  logic        clock,
+  input  logic        config_clock,
   input  logic        reset,
 
   input  logic [7:0]  z,
@@ -31,12 +32,12 @@ module rmap_layer_unit (
   end
 
   // Window reach
-  // The reach depends on configuration alone, which never changes while an
-  // object is in flight. We register it on every datapath edge to keep its
-  // adder out of edge 4, and the edges 1 to 3 of an object refresh it.
+  // The reach depends on configuration alone. We register it to keep its adder
+  // out of edge 4, on the lane's configuration clock, which ticks once more
+  // after every station access.
   logic [8:0] reach;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge config_clock) begin
     reach <= {1'b0, beam_half} + {1'b0, bin_width};
   end
 

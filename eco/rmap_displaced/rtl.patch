@@ -168,7 +168,30 @@ diff -ruN a/rtl/rmap_lane.sv b/rtl/rmap_lane.sv
    end
  
    // SRAM clock enable
-@@ -255,6 +260,13 @@
+@@ -151,16 +156,18 @@
+   // hold still in traffic. The reach gate opens while a station access passes
+   // and in the cycle after it, which lets the reach follow a write one edge
+   // later, and in reset and the cycle after it, because a reset of one cycle
+-  // clears the station at the same edge. The write data gate opens for a
+-  // table access. The two groups stand far apart, so each has a gate and a
+-  // short leaf of its own.
++  // clears the station at the same edge. In this revision it also opens at
++  // every object's edge 3, where the reach takes the object's own
++  // half-length. The write data gate opens for a table access. The two
++  // groups stand far apart, so each has a gate and a short leaf of its own.
+   logic config_clock;
+   logic config_refresh;
+   logic write_clock;
+ 
+   rmap_clock_gate u_config_gate (
+     .clock       (core_clk),
+-    .enable      (core_reset || config_refresh || station_in_valid || station_out_valid),
++    .enable      (core_reset || config_refresh || station_in_valid || station_out_valid
++                  || beat_valid[2]),
+     .test_enable (scan_mode),
+     .gated_clock (config_clock)
+   );
+@@ -291,6 +298,13 @@
  
    assign table_read_data = read_select ? curvature_data : eta_data0;
  
@@ -182,7 +205,7 @@ diff -ruN a/rtl/rmap_lane.sv b/rtl/rmap_lane.sv
    // Layer units, edges 4 and 5
    // Layer 4h + j takes byte j of the eta word read on port h.
    logic [63:0] nominal_z;
-@@ -273,7 +285,7 @@
+@@ -310,7 +324,7 @@
        .phi           (beat_phi[3]),
        .window_valid  (beat_valid[4]),
        .window_second (beat_second[4]),
