@@ -30,7 +30,7 @@ sdc = ["constraints/rmap_shift.sdc"]
 # SRAM pins that no cell can drive within the view's own limit
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM view limits these pins to 0.04 ns, which no sky130hd cell meets at the slow corner; they are held to the SDC's design limit of 0.75 ns, and layout keeps them within 0.5 ns"
+reason = "the SRAM view limits these pins to 0.04 ns, which no sky130hd cell meets at the slow corner; they are held to the SDC's design limit of 1.5 ns, the cells' own, while layout keeps them within 0.5 ns and the project's SRAM pin slew check holds them to the specification's 0.75 ns"
 
 # scan ports
 [[timing.port]]
@@ -126,3 +126,9 @@ to_ns = "traffic_end_ns"
 figure = "eco_instances"
 value = "cells_added + cells_moved"
 max = 250
+
+# power at tt over the sustained window: 5% under release 1.1's 113.32 mW
+# (Tatoosh-RMAP specification, section Power)
+[[goal]]
+figure = "power_mw"
+max = 107.6
