@@ -17,7 +17,7 @@ SPARE_PATTERN := spare_[0-9]+_[0-9]+_.*
 ECO_FILL_WINDOW ?= 10
 ECO_LIMIT ?= 250
 # New cells are sized so that drive resistance times estimated load stays
-# within ECO_SIZE_SLEW ns, below the 0.75 ns limit less the repair's margin.
+# within ECO_SIZE_SLEW ns, the layout's limit at the SRAM pins.
 ECO_SIZE_SLEW ?= 0.5
 # A new gate takes a free spare cell of its kind that lies within
 # ECO_SPARE_REACH um of its first place.

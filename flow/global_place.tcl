@@ -128,7 +128,17 @@ puts "global_place: $grouped SRAM pin registers in $regions regions beside their
 # Placement leaves the netlist alone. Its own buffering, done on a still
 # crowded placement, added over a quarter to the cell area, and repair after
 # legalization needs far fewer buffers.
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
+set options [list -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0]
+if {$::env(PLACE_ROUTE_TARGET) > 0} {
+    # The placer judges routes on the tracks that the router will use, and
+    # swells cells where they would be short, up to PLACE_MAX_DENSITY.
+    foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    lappend options -routability_driven -routability_target_rc_metric $::env(PLACE_ROUTE_TARGET) \
+        -routability_max_density $::env(PLACE_MAX_DENSITY)
+}
+global_placement {*}$options
 global_connect
 
 # The regions guide global placement only, because legalization inside such

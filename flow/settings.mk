@@ -51,8 +51,14 @@ DONT_USE_CELLS ?= sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_
 # and 0.40 takes about 700 of those buffers out. Its global route before
 # detailed routing overflows about as much (370 against 385 tracks, all on
 # edges with free tracks), and its setup slack is better (runs r06).
+# Global placement also sees the tracks that the router will use (the layer
+# adjustments below) and swells cells where routes would be short of them, up
+# to PLACE_MAX_DENSITY. That took the overflow of the global route before
+# detailed routing from 535 to 82 tracks at equal power (run r19).
 # The SRAM pin registers sit at most SRAM_REGISTER_DEPTH from the SRAM's halo.
 PLACE_DENSITY ?= 0.40
+PLACE_ROUTE_TARGET ?= 0.9
+PLACE_MAX_DENSITY ?= 0.6
 SRAM_REGISTER_DEPTH ?= 30
 SRAM_REGISTER_MARGIN ?= 20
 SRAM_REGISTER_RUN ?= 6
@@ -62,12 +68,13 @@ SCAN_MAX_FLOPS ?= 1000
 SCAN_BUFFER ?= sky130_fd_sc_hd__buf_2
 
 # Spare cells
-# One tile in every bin of SPARE_BIN um whose standard cells cover at least
-# SPARE_MIN_COVER of it after global placement, clear of the boxes that
-# overflowed at the base's global route (Tatoosh-RMAP specification, section
-# Spare cells).
+# SPARE_TILES tiles, one in each of the bins of SPARE_BIN um with most logic
+# among those whose standard cells cover at least SPARE_MIN_COVER of them after
+# global placement, clear of the boxes that overflowed at the base's global
+# route (Tatoosh-RMAP specification, section Spare cells).
 SPARE_BIN ?= 100
 SPARE_MIN_COVER ?= 0.05
+SPARE_TILES ?= 132
 SPARE_KEEPOUT ?= flow/spare_keepout.csv
 SPARE_TILE ?= sky130_fd_sc_hd__sdfxtp_1 1 sky130_fd_sc_hd__mux2_2 2 sky130_fd_sc_hd__conb_1 1 \
     sky130_fd_sc_hd__nand2_2 2 sky130_fd_sc_hd__nor2_2 2 sky130_fd_sc_hd__a21oi_2 2 sky130_fd_sc_hd__o21ai_2 2 \
@@ -80,6 +87,7 @@ SPARE_TILE ?= sky130_fd_sc_hd__sdfxtp_1 1 sky130_fd_sc_hd__mux2_2 2 sky130_fd_sc
 CTS_BUFFERS ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CTS_ROOT_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 CTS_LEAF_BUFFER ?= sky130_fd_sc_hd__clkbuf_4
+CTS_SINK_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 CTS_MAX_SKEW ?= 0.25
 
 # Clock structure
@@ -102,9 +110,11 @@ SLEW_MARGIN ?= 20
 
 # Global route
 # The adjustments hold back part of each layer's tracks for detailed routing.
+# Most of the overflow lay on met1 in the south band, on edges that detailed
+# routing always found free tracks on, so met1 holds back 0.3 (run r19).
 SIGNAL_LAYERS ?= met1-met4
 CLOCK_LAYERS ?= met3-met4
-LAYER_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.1 met4 0.1
+LAYER_ADJUSTMENTS ?= met1 0.3 met2 0.35 met3 0.1 met4 0.1
 
 # Antennas
 # The margin keeps each net well under the rule, since the SRAM pins carry

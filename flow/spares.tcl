@@ -143,11 +143,23 @@ set placed_tiles 0
 set spare_counts [dict create]
 set report [open $results/5_1_spares.tsv w]
 puts $report "tile\tclock\tinstance\tcell\tx_um\ty_um"
-foreach key [lsort -dictionary [dict keys $cells]] {
-    lassign [dict get $cells $key] area sum_x sum_y
-    if {$area < $::env(SPARE_MIN_COVER) * $bin * $bin} {
-        continue
+# The pool keeps its size from base to base: SPARE_TILES of the bins that
+# qualify, those with most logic first.
+set qualified {}
+foreach key [dict keys $cells] {
+    set area [lindex [dict get $cells $key] 0]
+    if {$area >= $::env(SPARE_MIN_COVER) * $bin * $bin} {
+        lappend qualified [list $key $area]
     }
+}
+set ranked [lsort -real -decreasing -index 1 $qualified]
+set chosen {}
+foreach item [lrange $ranked 0 [expr {$::env(SPARE_TILES) - 1}]] {
+    lappend chosen [lindex $item 0]
+}
+puts "spares: [llength $qualified] bins qualify, [llength $chosen] take a tile"
+foreach key [lsort -dictionary $chosen] {
+    lassign [dict get $cells $key] area sum_x sum_y
     set position [anchor $key [expr {round($sum_x / $area)}] [expr {round($sum_y / $area)}]]
     if {![llength $position]} {
         puts "spares: bin $key has no point clear of the overflow boxes"
