@@ -62,11 +62,17 @@ CLOCK_SKEW = $(CHECK_PYTHON)/clock_skew.py --lef $(CHECKS_LEFS) $(CLOCK_LIMITS) 
     --corner ss_100C_1v60 '$(CHECKS_SLOW_LIB) $(CHECKS_SRAM_LIB)' $(CHECKS_RC_RULES).max.calibre \
     --corner ff_n40C_1v95 '$(CHECKS_FAST_LIB) $(CHECKS_SRAM_LIB)' $(CHECKS_RC_RULES).min.calibre \
     --estimate $(CHECKS_PLATFORM)/setRC.tcl
+# The specification keeps 0.75 ns at the SRAM address and mask pins, which the
+# sign-off holds to the design's 1.5 ns only.
+SRAM_SLEW = $(CHECK_PYTHON)/sram_slew.py --lef $(CHECKS_LEFS) --timer '$(CHECKS_TIMER)' \
+    --corner ss_100C_1v60 '$(CHECKS_SLOW_LIB) $(CHECKS_SRAM_LIB)' $(CHECKS_RC_RULES).max.calibre \
+    --estimate $(CHECKS_PLATFORM)/setRC.tcl --pins '*u_macro/addr0*' '*u_macro/addr1*' '*u_macro/wmask0*'
 CLOCK_GATES = $(CHECK_PYTHON)/clock_gates.py --rtl $(CHECKS_RTL) --liberty $(CHECKS_SLOW_LIB) $(CHECKS_SRAM_LIB)
 LOADER_LANE = $(CHECK_PYTHON)/loader_lane.py --rtl $(CHECKS_RTL)
+CONFIG_GATE = $(CHECK_PYTHON)/config_gate.py --rtl $(CHECKS_RTL)
 
 CHECK_TARGETS := check-scan check-reset-state check-reset-structure check-sizes check-clock-skew \
-    check-clock-gates check-loader-lane
+    check-sram-slew check-clock-gates check-loader-lane check-config-gate
 BAD_TARGETS := $(addsuffix -bad,$(CHECK_TARGETS))
 
 .PHONY: checks checks-bad cell-origins power-units $(CHECK_TARGETS) $(BAD_TARGETS)
@@ -116,6 +122,9 @@ check-sizes:
 check-clock-skew:
 	@$(CLOCK_SKEW) --def $(FINAL_DEF) --sdc $(CHECKS_SDC) --work $(CHECKS_DIR)/clock_skew
 
+check-sram-slew:
+	@$(SRAM_SLEW) --def $(FINAL_DEF) --sdc $(CHECKS_SDC) --limit 0.75 --work $(CHECKS_DIR)/sram_slew
+
 # Checks on the RTL alone
 # Every clock gate's test pin is scan_mode itself, so in functional mode a
 # gate passes no edge while its enable is low. The testbench cannot see this,
@@ -128,6 +137,13 @@ check-clock-gates:
 # The proof takes about two minutes.
 check-loader-lane:
 	@$(LOADER_LANE) --variant tests/cases/loader_lane_mutant.patch --work $(CHECKS_DIR)/loader_lane
+
+# Once a station access has passed a lane, every reach register of the lane
+# equals the station's half-length plus the layer's bin width. The station's
+# output valid keeps the configuration gate open for the edge after a write,
+# which the testbench does not see. The proof takes seconds.
+check-config-gate:
+	@$(CONFIG_GATE) --work $(CHECKS_DIR)/config_gate
 
 # Placed cells by origin
 # A table, not a check: every stage DEF of RESULTS is read, from the floorplan
@@ -170,12 +186,22 @@ check-clock-skew-bad: BAD_RUN = $(CLOCK_SKEW) --def tests/cases/layout_bad.def -
     --work $(CHECKS_DIR)/clock_skew_bad
 check-clock-skew-bad: BAD_FOUND = ss_100C_1v60: core_clk insertion [0-9.]+ ns, skew [0-9.]+ ns, [^;]*skew over 0.3
 
+# No committed layout holds SRAMs, so the bad case is the placed base against a
+# limit that no pin meets.
+check-sram-slew-bad: BAD_RUN = $(SRAM_SLEW) --def $(RESULTS)/5_3_dplace.def --sdc $(CHECKS_SDC) --limit 0.01 \
+    --work $(CHECKS_DIR)/sram_slew_bad
+check-sram-slew-bad: BAD_FOUND = ss_100C_1v60: 160 pins, worst [0-9.]+ ns at \S+, [0-9]+ over 0.01 ns
+
 check-clock-gates-bad: BAD_RUN = $(CLOCK_GATES) --edit tests/cases/clock_gate_bad.ys --work $(CHECKS_DIR)/clock_gates_bad
 check-clock-gates-bad: BAD_FOUND = g_lane.2.\.u_lane\.u_station\.u_station_gate\.u_cell: SCE is constant 1, not scan_mode
 
 check-loader-lane-bad: BAD_RUN = $(LOADER_LANE) --design-patch tests/cases/loader_lane_late.patch \
     --variant tests/cases/loader_lane_late.patch --work $(CHECKS_DIR)/loader_lane_bad
 check-loader-lane-bad: BAD_FOUND = lemma fails at step [0-9]+.*variant loader_lane_late.patch differs at step [0-9]+
+
+check-config-gate-bad: BAD_RUN = $(CONFIG_GATE) --variant tests/cases/config_gate_mutant.patch \
+    --work $(CHECKS_DIR)/config_gate_bad
+check-config-gate-bad: BAD_FOUND = variant config_gate_mutant.patch: reach_current of layer [0-7].* fails at step [0-9]+
 
 $(BAD_TARGETS):
 	@mkdir -p $(CHECKS_DIR)

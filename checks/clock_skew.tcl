@@ -41,6 +41,15 @@ if {$routed} {
     puts "PARASITICS estimated"
 }
 
+# Slew at listed pins
+if {[info exists ::env(SLEW_PINS)]} {
+    foreach pattern $::env(SLEW_PINS) {
+        foreach pin [get_pins -quiet $pattern] {
+            puts "PIN SLEW [get_full_name $pin] [get_property $pin slew_max]"
+        }
+    }
+}
+
 foreach clock [all_clocks] {
     report_clock_latency -clocks $clock -digits 3
 }
