@@ -17,6 +17,10 @@ not built yet. Their figures come from a directed simulation of the base RTL
 from P1 on come from a review of the specification's section Spare cells,
 made before any spare-cell script was written, with figures measured on the
 routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
+The rows G1 to G4 are findings of a review of release 1.1. The rows Q1 to Q11
+come from a review of the specification's section Power by a reviewer with no
+part in it, made before the RTL of release 1.2 changed, with the figures of
+run r18 and of the first trials of run r19.
 
 .. list-table::
    :header-rows: 1
@@ -450,3 +454,128 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
      - The integration notes list the layers that a metal-only revision
        changes inside the block and ask the chip to fill them again over it.
      - none in the block; the chip's DRC with the revision in place
+   * - G1
+     - The equivalence checker's own verdict lines were quoted in three run
+       records outside the folder that holds the tools' excerpts.
+     - minor
+     - The excerpts moved to ``tools/logs``, and the run records give the
+       outcome in the project's words and point there.
+     - review of the files outside ``tools/`` for the tools' names and
+       messages
+   * - G2
+     - The README grew with each release.
+     - minor
+     - The README keeps the design, the picture, one table of the current
+       release, what is open, and building and testing, with one line for
+       each earlier release.
+     - the README of release 1.2
+   * - G3
+     - The global route before detailed routing overflowed by 409 tracks
+       (r12), and six spare cells lay in overflowing gcells.
+     - major
+     - Placement sees the router's tracks and met1 holds back fewer tracks
+       (r19: 535 to 82 tracks in the trials). The spare keep-outs come from
+       the new base's own global route. A route without overflow was not
+       reached and stays open.
+     - runs r19 and r20, ``signoff/pending``
+   * - G4
+     - Some scripts opened with a summary of their subcommands and options.
+     - minor
+     - Every script opens with one short line, and the usage moved into
+       ``--help`` or beside the code it concerns.
+     - review of the openings of the scripts
+   * - Q1
+     - ``rmap_displaced`` registers each object's own reach at edge 3, so a
+       reach register behind a gate that opens only for configuration
+       accesses breaks the revision, and the ECO can neither move 288 clock
+       pins nor add 288 registers.
+     - serious
+     - The revision's patch adds ``beat_valid[2]`` to the reach gate's
+       enable, a change of logic only. The revision then loses most of the
+       reach registers' gain in traffic, which the section Power states.
+     - ``rmap_displaced`` bench runs ``displaced`` and ``displaced_limits``
+       on the rebased patch (16 of 16 pass), its ECO and sign-off in run r20
+   * - Q2
+     - The gain of 2.2 mW is an upper bound: the new gates, their copies,
+       the balance cells of the new leaves and the leaves' shared wire are
+       not subtracted.
+     - moderate
+     - The gain is measured instead: 1.3 mW between trials of r19 with and
+       without the gate, within a spread of 1.5 mW between placements.
+     - run r19 (trials ya and yg against x8 and x6)
+   * - Q3
+     - 107.6 mW is reached only if every measure lands at its best, and the
+       revisions, which draw 0.1 to 0.2 mW more than the base, are held to
+       the same goal.
+     - serious
+     - The section states what the trials reached. The goal stays on all
+       three designs, and a miss stands in ``signoff/pending`` with its
+       figure and what limits it.
+     - run r20, ``signoff/pending``
+   * - Q4
+     - With the design's limit at 1.5 ns, sign-off holds the SRAM address
+       and mask pins to 1.5 ns only, and nothing checks the 0.75 ns that the
+       specification keeps there. The macro_pin reasons still named 0.75 ns.
+     - serious
+     - A project check (``make check-sram-slew``) holds the 160 pins to
+       0.75 ns at ss on the routed layout, and is seen to fail on the placed
+       base against 0.01 ns. The reasons in all four configurations are
+       corrected.
+     - ``make checks`` in run r20, ``make checks-bad``
+   * - Q5
+     - The setup cost of the slew limit is larger than stated: the first
+       trial lost 0.31 ns against release 1.1.
+     - moderate
+     - Setup of every trial is recorded. The kept settings gave between
+       +0.48 and +1.10 ns in the trials.
+     - runs r19 and r20
+   * - Q6
+     - The new gate's leaves need delay cells and may cost skew and
+       insertion at the 0.30 ns and 5.0 ns targets.
+     - serious
+     - One gate for both groups did cost it: 0.375 and 0.390 ns of skew. Two
+       gates a lane, one for the reach registers and one for the write data
+       registers, keep each leaf short, and the project's clock check gave
+       0.270 ns at ss.
+     - run r19 (trials ya, yg, yj), the clock check of run r20
+   * - Q7
+     - The cell target of 38,500 lies 8% under the planned 42,000 and fails
+       the project's size check, whose tolerance is 5% either way.
+     - moderate
+     - The planned size is corrected to the new count (section Size and
+       ``LANES``).
+     - the size check of run r20
+   * - Q8
+     - The overflow target has no measure or figure behind it, and the spare
+       keep-outs still came from r11.
+     - moderate
+     - Placement that sees the router's tracks and a lower met1 reserve are
+       the measures, with their figures in r19. The keep-outs are made from
+       the global route of the release 1.2 settings.
+     - runs r19 and r20
+   * - Q9
+     - Repair buffers on nets that hold still draw almost no power, so they
+       cannot explain the gain of the slew limit, and r18 and r19 had no
+       record yet.
+     - minor
+     - The records say where the gain comes from: the removed buffers' own
+       internal power and input pins. The records of r18 and r19 are in
+       runs/.
+     - runs r18 and r19
+   * - Q10
+     - The clock network had two figures, 14.53 mW as the sign-off's group
+       and 15.2 mW as a unit.
+     - minor
+     - The section names the sign-off's groups, and the units are those of
+       ``make power-units``, whose clock network also holds repair buffers
+       of clock cells.
+     - run r18
+   * - Q11
+     - The gate's enable must be stated exactly, and a write in mid-traffic
+       cannot be tested, because the core refuses it.
+     - minor
+     - The section gives the enables as equations. A variant whose reach
+       gate lacks ``station_out_valid`` passed the locked testbench, so a
+       formal check proves that every reach register equals its sum once the
+       station's output valid is low, and is seen to fail on that variant.
+     - ``make check-config-gate`` and ``make check-config-gate-bad``

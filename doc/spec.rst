@@ -413,17 +413,20 @@ the trial placement, because the clock tree and the timing, slew and hold
 repairs add their buffers: 44,784 cells in r05 (SRAMs, taps, fill and antenna
 diodes not counted), and 42,084 in r06, where the clock structure below needed
 1,100 fewer hold buffers and a placement density of 0.40 took out about 700
-slew buffers. The planned size is therefore corrected for ``LANES`` = 4, and
-the project's size check holds the routed count to it:
+slew buffers. Release 1.2 gives the nets outside the SRAM pins and the clock
+the cells' own slew limit (section Power), which takes out about 3,900 slew
+buffers, so its base holds about 37,900 placed cells. The planned size is
+therefore corrected for ``LANES`` = 4, and the project's size check holds the
+routed count to it:
 
-:Planned size: 42,000 placed cells
+:Planned size: 38,000 placed cells
 :Size tolerance: 5%
 
 The tolerance is for what changes from run to run while the logic stays the
 same. The clock tree, the hold buffers and the slew repair after the tree come
 to about 3,600 cells in r06 and follow every change of the tree and of the
 timing that it leaves: they came to about 4,900 in r05. A tolerance of 5%
-(2,100 cells) lets these cells change by more than half, while one lane more
+(1,900 cells) lets these cells change by half, while one lane more
 or less (about 7,500 synthesized cells) stays far outside it. The design is
 neither padded nor cut to meet the requirements' estimate, which stays in the
 requirements as theirs. Three lanes would come to about 33,000 cells, but
@@ -473,12 +476,11 @@ run far. In r05, at a density of 0.30, the repair buffered about half of the
 nets of 100 to 200 um and 95% of the 1,920 nets over 300 um, and half of the
 buffered nets have one or two loads. They lie in every part of the lane, and
 the one net with most buffers is ``scan_en`` (616). The slew limit that they
-meet, 0.75 ns, is set in the project's functional and shift constraints, and
-sign-off holds the SRAM address and mask pins that it lists to that value in
-place of the view's 0.04 ns, which no cell meets at the slow corner. The value
-is half the cells' own 1.5 ns, so that the SRAM pins get an edge that the view
-can time; a limit of 0.5 ns cost twice the repair buffers, and a looser one
-would leave those pins further from their view. A denser placement removes
+met in releases 1.0 and 1.1, 0.75 ns on the whole design, was set for the
+SRAM address and mask pins, whose view asks for 0.04 ns. Release 1.2 keeps
+0.75 ns at those pins and on the clock paths and gives every other net the
+cells' own 1.5 ns, which took out about 3,900 of these buffers (section
+Power). A denser placement removes
 part: at 0.40 the placement needs 5,372 of them against 6,438 at 0.30 (r06
 against r05). The global route before detailed routing overflows about as
 much (370 against 385 tracks in the trials of r06, all on gcell edges with
@@ -564,6 +566,114 @@ The r06 figures are of the trial layout of commit 788c94a. ``ring_clk`` drives
 287 registers of the ring bridge at the north end of the centre strip and is
 left to the tree builder: 0.062 ns of skew and 1.81 ns of insertion at ss in
 r06.
+
+Power
+-----
+
+The block's power is set by the sustained workload of the testbench, in which
+every lane looks up an object in about 90% of the cycles. The sign-off charges
+each SRAM 5 mW on top of its Liberty view and counts zero-delay activity over
+the workload's traffic window at tt_025C_1v80. Release 1.1 came to 113.32 mW
+(run r17), and run r18 breaks that figure down with ``make power-units``:
+
+==========================  ========  =====
+group (r17 layout)          mW        share
+==========================  ========  =====
+SRAMs, fixed charge         40.00     35%
+SRAMs, Liberty view         17.18     15%
+clock network               14.53     13%
+registers                   19.94     18%
+combinational logic         21.67     19%
+==========================  ========  =====
+
+The SRAM figures follow from the reads that the function needs: a lane's
+SRAM clock runs only in the cycles in which it reads, and every edge costs
+9.6 pJ a port whatever the select. The rest, 56 mW, is logic. Of it, the
+layer units and range converters take 19.6 mW, the clock network 15.2 mW,
+the beat accumulators 6.5 mW, the SRAM address and read paths 7.4 mW, the
+output stage 2.6 mW and the input stage 2.5 mW. Switching is 27.0 mW, of
+which about 18.4 mW charges wire and 8.4 mW pin capacitance, and leakage is
+0.08 mW.
+
+Three findings of r18 lead the measures of release 1.2:
+
+* The slew and load repair holds 7,214 buffers (13.35 mW with the nets they
+  drive, 2.23 mW of it their own). They meet the design-wide 0.75 ns limit
+  that release 1.1 set for the SRAM pins' sake, and 3,746 of them sit on nets
+  that hold still in the workload, mostly configuration and ``scan_en``.
+* 544 registers are clocked at every datapath edge while their data holds
+  still: the reach registers of the layer units (288, half-length plus bin
+  width) and the SRAM write data registers of port 0 (256). Together they
+  take 1.73 mW, and their clock leaves a further 0.5 mW or so.
+* The clock nets carry 26.8 pF of wire against 20.5 pF of pins, so where the
+  registers stand along their leaves counts as much as how many there are.
+
+Measures
+~~~~~~~~
+
+==============================================  ===============  ================================
+measure                                         expected gain    cost
+==============================================  ===============  ================================
+slew limit at the cells' own 1.5 ns, with the   2.7 mW, 4,200    setup at ss 0.1 to 0.3 ns, within
+SRAM pins kept at 0.5 ns and the clock at       cells (r19)      the run-to-run spread
+0.75 ns
+one clock gate a lane for the reach and SRAM    2.2 mW           4 gates and their copies, one more
+write data registers                                             leaf a tap and lane
+placement that sees the router's tracks, and    0.2 to 1 mW      none measured
+the registers lined up along their clock leaves
+spare tiles placed clear of the new base's      none             none
+overflow
+==============================================  ===============  ================================
+
+The slew limit is set in both mode constraints. OpenSTA takes a limit on the
+design, its ports or its clocks, never on a pin, and sign-off holds the SRAM
+address and mask pins to the design's limit in place of their view's 0.04 ns.
+The design therefore gets the cells' own 1.5 ns, the clock paths keep 0.75 ns
+as the clock structure was planned, and layout keeps the SRAM pins within
+0.5 ns through its copy of the SRAM view. Sign-off's electrical check then
+holds those pins to 1.5 ns only, so the project's own check
+(``make check-sram-slew``) holds the 160 address and mask pins to 0.75 ns at
+ss_100C_1v60 on the routed layout.
+
+Each lane's configuration registers get a clock gate of their own
+(``u_config_gate``), whose enable is
+
+    ``core_reset || station_in_valid || station_out_valid || table_request``
+
+with the lane's own ``table_request`` bit. A write to the half-length or a bin
+width lands in the station at one edge, and the reach registers take the new
+sum at the next, because the station's output valid keeps the gate open for one
+more cycle. In release 1.1 the reach registers took the new sum at that same
+edge whenever the datapath clock ran, so an object's reach is the same as
+before. The write data registers load with the address registers, at the edge
+at which ``table_request`` is high, and the SRAM takes them one edge later. The
+gate's test pin is ``scan_mode``, like every other gate's.
+
+``rmap_displaced`` selects the half-length for each object at edge 2 and
+registers its reach at edge 3 (section Displaced-vertex half-length). On the
+new base its patch therefore also opens the gate for ``beat_valid[2]``, a
+change of the enable's logic only, which leaves the clock tree as it is. The
+revision keeps the gain of the write data registers and loses most of the
+reach registers' share in traffic.
+
+Measures that were tried and not taken are in the run records: power recovery
+by downsizing after the clock tree gave nothing (110.64 against 110.60 mW,
+r19), and a placement density of 0.50 saved 1.1 mW but doubled the overflow.
+
+Targets
+~~~~~~~
+
+The base must come to at most 107.6 mW at tt over the sustained window, 5%
+under release 1.1, compared like for like (same window, corner and SRAM
+charge). The limit stands as a goal on ``power_mw`` in each design's sign-off
+configuration, so that both revisions are held to it too. The measures above
+add up to 108 to 109 mW from r19's 110.6 mW, and 107.6 mW needs most of the
+placement's share, so the target is within reach but without margin.
+
+The placed cells, spares apart, must stay at or under 38,500, and the global
+route before detailed routing must not overflow. Every other target of the
+requirements and of this specification holds, with setup and hold met at
+every corner in both modes.
 
 Spare cells
 -----------
@@ -803,13 +913,15 @@ The input stage compares each slot's type with ``DV_CONTROL.TYPE`` after the
 input register (edge 0), beside the type cut, and sends one displaced flag per
 lane along with the eta index, curvature and phi. The lane registers the flag
 at edge 1 with its beat markers and moves it on at edge 2. Each layer unit
-registers its reach (half-length plus bin width) at every datapath edge, and in
-the base that reach depends on configuration alone. In the revision the lane
+registers its reach (half-length plus bin width), and in the base that reach
+depends on configuration alone, so from release 1.2 on its register sits
+behind the lane's configuration gate (section Power). In the revision the lane
 drives the layer units' half-length input from an 8-bit two-way select,
-controlled by the flag of edge 2. The reach registered at edge 3 then belongs
-to the object whose table data is registered at edge 3, and the z window of
-edge 4 uses it. The second beat follows one edge later. The layer unit itself
-does not change, and no bus gets wider.
+controlled by the flag of edge 2, and the gate also opens for ``beat_valid[2]``.
+The reach registered at edge 3 then belongs to the object whose table data is
+registered at edge 3, and the z window of edge 4 uses it. The second beat
+follows one edge later. The layer unit itself does not change, and no bus gets
+wider.
 
 =====  ================================================================
 edge   ``rmap_displaced``

@@ -88,6 +88,12 @@ CTS_BUFFERS ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_
 CTS_ROOT_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 CTS_LEAF_BUFFER ?= sky130_fd_sc_hd__clkbuf_4
 CTS_SINK_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
+# Sign-off holds the registers' clock slew to 150 ps at tt. The tree is built
+# at ss and aims at 4/5 of this limit there. Without it the tree followed the
+# constraints' clock-path limit of 0.75 ns and left 796 clock pins over 150 ps
+# at tt. A limit of 0.2 ns gave 106 ps at tt for 3 mW more than 0.25 ns, which
+# gave 127 ps (run r20).
+CTS_SINK_SLEW ?= 0.25
 CTS_MAX_SKEW ?= 0.25
 
 # Clock structure
