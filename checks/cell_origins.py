@@ -21,17 +21,19 @@ STAGE_DEF = {"11_eco": "final.def"}
 # repair gives a new cell, first match wins
 CLOCK_CELLS = re.compile(r"__(clkbuf|clkinv|clkinvlp|clkdlybuf4s[0-9]+|sdlclkp)_")
 KINDS = [
+    ("spare cells", re.compile(r"^spare_"), None),
     ("antenna diodes", None, re.compile(r"__diode_")),
     ("tie cells", None, re.compile(r"__conb_")),
     ("hold repair", re.compile(r"^hold\d+$"), None),
     ("clock tree", re.compile(r"^clkgate_enable\d+$"), None),
-    ("slew and load repair", re.compile(r"^load_slew\d+$"), None),
+    ("slew and load repair", re.compile(r"^(load_slew|max_cap)\d+$"), None),
     ("port buffers", re.compile(r"^(input|output)\d+$"), None),
     ("setup repair", re.compile(r"^(rebuffer|remap|split|clone)\d+$"), None),
     ("antenna repeaters", re.compile(r"^ant(buf|load)\d+$"), None),
     ("scan", re.compile(r"^scan_"), None),
 ]
 NOT_COUNTED = "antenna diodes"
+APART = "spare cells"
 
 
 def arguments():
@@ -111,6 +113,7 @@ def main():
     rows = Counter()
     total = 0
     diodes = Counter()
+    spares = Counter()
     for name, master, placed in final.components:
         if master not in macros:
             raise CheckError(f"{master} is in no LEF")
@@ -123,6 +126,8 @@ def main():
         kind = origin(name, master, clocked)
         if kind == NOT_COUNTED and placed:
             diodes[first[name]] += 1
+        elif kind == APART and counted(master, placed, macros):
+            spares[first[name]] += 1
         elif counted(master, placed, macros):
             rows[(first[name], kind)] += 1
             total += 1
@@ -149,6 +154,7 @@ def main():
     by_stage = ", ".join(f"{stage} {count:,}" for stage, count in sorted(diodes.items(), key=lambda item:
                                                                             order.index(item[0])))
     lines.append(f"antenna diodes, not counted: {sum(diodes.values()):,}" + (f" ({by_stage})" if diodes else ""))
+    lines.append(f"spare cells, counted apart: {sum(spares.values()):,}")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if options.out:

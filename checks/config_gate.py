@@ -71,14 +71,13 @@ def main():
     if status == "PASS":
         return verdict(CHECK, True, f"{design_name}: the reach of all 8 layers equals beam_half plus the layer's "
                                     f"bin_width from the second edge after a reset and once a station access has passed, "
-                                    f"proved in {seconds:.0f} s")
+                                    f"and the gate is closed while no access passes, proved in {seconds:.0f} s")
     names = set()
     for name, _ in failures:
         match = re.search(r"g_layer\[(\d)\]\.reach_current", name)
         names.add(f"reach_current of layer {match.group(1)}" if match else name.split(".")[-1])
     step = min(int(step) for _, step in failures)
     return verdict(CHECK, False, f"{design_name}: {', '.join(sorted(names))} fails at step {step}, "
-                                 f"a reach differs from beam_half plus bin_width after a reset or a station access, "
                                  f"see {folder / 'engine_0'}")
 
 

@@ -95,6 +95,13 @@ module rmap_config_gate_harness (
     end
   end
 
+  // The gate stays closed out of reset while no access passes
+  always_comb begin
+    if (core_cycles == 2'd2 && !core_reset && !reset_last && !station_in_valid && !station_out_valid) begin
+      gate_closed: assert (!dut.u_config_gate.enable);
+    end
+  end
+
   // Reach of every layer out of reset, once an access has left the station
   for (genvar layer = 0; layer < 8; layer++) begin : g_layer
     always_comb begin
