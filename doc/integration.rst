@@ -106,7 +106,8 @@ estimates, because the SRAMs' power comes only from their typical model and
 that charge. We keep 1% (18 mV) per rail for the block, about twice the r07
 figure, to cover the two revisions and a busier workload. The chip may
 therefore count on 2% (36 mV) per rail from its own supply to the block's
-pins. Since the block's figure assumes equal potential at all 126 pins, any
+pins. The base of release 1.2 draws 109.7 mW in the same workload, with a
+drop of 0.50% on ``VDD`` (r20). Since the block's figure assumes equal potential at all 126 pins, any
 spread between the pins along an edge counts in the chip's share.
 
 Fill and density
@@ -174,6 +175,13 @@ check then reads a ``core_clk`` skew of 0.272 ns and 0.117 ns and an insertion
 of 4.446 ns and 1.669 ns at the slow and fast corners, and sign-off's mean
 ``core_clk`` arrival is 4.318, 2.413 and 1.604 ns at ss, tt and ff (4.326 ns
 at ss in r11).
+
+The base of release 1.2 (r20) holds two more clock gates in each lane and a
+tree built for sign-off's clock slew limit (specification, section Power). The
+own check reads a ``core_clk`` skew of 0.237 ns and 0.109 ns and an insertion
+of 4.543 ns and 1.686 ns at the slow and fast corners, and sign-off's mean
+``core_clk`` arrival is 4.452, 2.482 and 1.646 ns at ss, tt and ff. Its worst
+clock slew at the registers is 127 ps at tt.
 
 The port budgets are set against the mean clock arrival at the block's
 registers, as the hub and the ring expect them:
@@ -474,4 +482,4 @@ the same target, for example ``make views
 DESIGN=rmap_eta_flag RESULTS=build/eco/rmap_eta_flag
 PARASITICS=build/signoff/rmap_eta_flag/parasitics``, and all 11 views of each
 read back with 467 signal and 2 supply ports (r10, r09; and on the layouts of
-r12 and r14, and of the release run r17, with the spare list).
+r12 and r14, of the release run r17 and of the base of r20, with the spare list).

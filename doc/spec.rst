@@ -414,8 +414,8 @@ repairs add their buffers: 44,784 cells in r05 (SRAMs, taps, fill and antenna
 diodes not counted), and 42,084 in r06, where the clock structure below needed
 1,100 fewer hold buffers and a placement density of 0.40 took out about 700
 slew buffers. Release 1.2 gives the nets outside the SRAM pins and the clock
-the cells' own slew limit (section Power), which takes out about 3,900 slew
-buffers, so its base holds about 37,900 placed cells. The planned size is
+the cells' own slew limit (section Power), which takes out about 3,700 slew
+buffers, so its base holds about 38,100 placed cells. The planned size is
 therefore corrected for ``LANES`` = 4, and the project's size check holds the
 routed count to it:
 
@@ -432,33 +432,29 @@ neither padded nor cut to meet the requirements' estimate, which stays in the
 requirements as theirs. Three lanes would come to about 33,000 cells, but
 would also cut the hub's four slots to three.
 
-The table splits the 42,084 cells of r06 by where they come from, beside the
-44,784 of r05 (layout of commit 2ebbf3c, with the tree builder's own tree and
-a placement density of 0.30). ``make cell-origins`` writes it for any layout.
-It reads the DEF of every stage and credits each cell to the stage whose DEF
-first holds it, and a cell of the synthesized netlist stays synthesized logic
-even where layout resized it or made it a scan flip-flop.
+The table splits the placed cells of the release 1.2 base (run r20) by where
+they come from, beside those of release 1.1 (run r17, the layout of r12).
+``make cell-origins`` writes it for any layout. It reads the DEF of every
+stage and credits each cell to the stage whose DEF first holds it, and a cell
+of the synthesized netlist stays synthesized logic even where layout resized
+it or made it a scan flip-flop. The spare cells and their ties are counted
+apart.
 
-=========================  ==========================================  ======  ======
-origin                     stages                                      r06     r05
-=========================  ==========================================  ======  ======
-synthesized logic          synthesis                                   32,646  32,718
-slew and load repair       detailed placement                           5,372   6,438
-slew and load repair       clock tree, global route, fix stage          1,869   2,011
-hold buffers               clock tree, global route, fix stage            762   1,868
-clock tree                 clock tree, leaf balance                       815     992
-port buffers               detailed placement                             463     463
-tie cells                  detailed placement, global route               111     111
-setup repair               detailed placement, clock tree                   0     106
-antenna repeaters          global and detailed route                       35      66
-scan output buffers        scan stitching                                  11      11
-total                                                                  42,084  44,784
-spare cells, apart         spare stage (release 1.1 only)                 --      --
-=========================  ==========================================  ======  ======
-
-The base of release 1.1 adds 2,376 spare cells (section Spare cells), which
-the size check counts on a line of its own and leaves out of the placed
-cells: 42,147 placed cells and 2,376 spares in run r12.
+=========================  ==================================  ======  ======
+origin                     stages                              r20     r17
+=========================  ==================================  ======  ======
+synthesized logic          synthesis                           32,497  32,644
+slew and load repair       detailed placement to global route   3,503   7,214
+clock tree                 clock tree, leaf balance               831     867
+hold repair                clock tree, global route               583     779
+port buffers               detailed placement                     463     463
+tie cells                  detailed placement, global route       106     113
+antenna repeaters          global and detailed route               92      56
+setup repair               clock tree                              32       0
+scan output buffers        scan stitching                          11      11
+total                                                          38,118  42,147
+spare cells, apart         spare stage                          2,376   2,376
+=========================  ==================================  ======  ======
 
 In r06 the clock tree counts the 18 buffers of the trunk and taps, 32 gate
 copies, the 6 buffers of the ungated registers, 40 delay cells of the leaf
@@ -479,7 +475,7 @@ the one net with most buffers is ``scan_en`` (616). The slew limit that they
 met in releases 1.0 and 1.1, 0.75 ns on the whole design, was set for the
 SRAM address and mask pins, whose view asks for 0.04 ns. Release 1.2 keeps
 0.75 ns at those pins and on the clock paths and gives every other net the
-cells' own 1.5 ns, which took out about 3,900 of these buffers (section
+cells' own 1.5 ns, which took out about 3,700 of these buffers (section
 Power). A denser placement removes
 part: at 0.40 the placement needs 5,372 of them against 6,438 at 0.30 (r06
 against r05). The global route before detailed routing overflows about as
@@ -611,19 +607,26 @@ Three findings of r18 lead the measures of release 1.2:
 Measures
 ~~~~~~~~
 
-==============================================  ===============  ================================
-measure                                         expected gain    cost
-==============================================  ===============  ================================
-slew limit at the cells' own 1.5 ns, with the   2.7 mW, 4,200    setup at ss 0.1 to 0.3 ns, within
-SRAM pins kept at 0.5 ns and the clock at       cells (r19)      the run-to-run spread
-0.75 ns
-one clock gate a lane for the reach and SRAM    2.2 mW           4 gates and their copies, one more
-write data registers                                             leaf a tap and lane
-placement that sees the router's tracks, and    0.2 to 1 mW      none measured
-the registers lined up along their clock leaves
-spare tiles placed clear of the new base's      none             none
-overflow
-==============================================  ===============  ================================
+Each measure was judged on whole layouts (run r19) before it was kept. Gains
+are those of the trials, in which placements of the same logic spread by
+about 1.5 mW, so they are given to that accuracy.
+
+===============================================  ===============  ===============================
+measure                                          gain (r19, r20)  cost
+===============================================  ===============  ===============================
+slew limit at the cells' own 1.5 ns, with the    2.7 mW before    setup at ss, within the trials'
+SRAM pins kept within 0.5 ns and the clock       the clock tree   spread; about 3,700 fewer
+paths at 0.75 ns                                 was held, 4,000  cells
+                                                 cells
+clock sinks' slew held to 0.25 ns at ss in the   -1.5 to -3 mW    needed for sign-off's 150 ps
+tree builder                                                      at tt
+two clock gates a lane, for the reach and for    1.3 mW           8 gates with their copies and
+the SRAM write data registers                                     leaves, one register a lane
+placement that sees the router's tracks, met1    within the       overflow 535 to about 100
+holding back 0.3 of its tracks                   spread           tracks
+spare pool held at 132 tiles, clear of the       none             none
+overflow of the first build of the new base
+===============================================  ===============  ===============================
 
 The slew limit is set in both mode constraints. OpenSTA takes a limit on the
 design, its ports or its clocks, never on a pin, and sign-off holds the SRAM
@@ -657,8 +660,10 @@ revision keeps the gain of the write data registers and loses most of the
 reach registers' share in traffic.
 
 Measures that were tried and not taken are in the run records: power recovery
-by downsizing after the clock tree gave nothing (110.64 against 110.60 mW,
-r19), and a placement density of 0.50 saved 1.1 mW but doubled the overflow.
+by downsizing after the clock tree changed no cell (r19), a denser placement
+saved about 1 mW but doubled the overflow, and the router's own pricing of
+power in placement and smaller clock sink drivers gave nothing beyond the
+spread of the trials, the latter at 5.3 ns of insertion.
 
 Targets
 ~~~~~~~
@@ -666,14 +671,18 @@ Targets
 The base must come to at most 107.6 mW at tt over the sustained window, 5%
 under release 1.1, compared like for like (same window, corner and SRAM
 charge). The limit stands as a goal on ``power_mw`` in each design's sign-off
-configuration, so that both revisions are held to it too. The measures above
-add up to 108 to 109 mW from r19's 110.6 mW, and 107.6 mW needs most of the
-placement's share, so the target is within reach but without margin.
+configuration, so that both revisions are held to it too. The placed cells,
+spares apart, must stay at or under 38,500, and the global route before
+detailed routing must not overflow. Every other target of the requirements and
+of this specification holds, with setup and hold met at every corner in both
+modes.
 
-The placed cells, spares apart, must stay at or under 38,500, and the global
-route before detailed routing must not overflow. Every other target of the
-requirements and of this specification holds, with setup and hold met at
-every corner in both modes.
+Of the 113.3 mW, 57.2 mW is the SRAMs' charge and view power, which the reads
+set. The analysis puts the rest within reach of about 3 to 5 mW of savings,
+of which the trials kept about 4 mW before the clock tree was held to
+sign-off's clock slew and about 2 mW after it. The base of release 1.2 comes to
+109.7 mW (run r20), 2.1 mW over the target, with 38,118 placed cells and an
+overflow of 158 tracks. Both misses stand in ``signoff/pending``.
 
 Spare cells
 -----------

@@ -102,7 +102,7 @@ signoff`` runs, and their bad cases to ``make checks-bad``, which CI runs.
      - the station is clocked in every cycle, which costs power and changes
        nothing at the ports
      - ``make -f checks/checks.mk check-clock-gates``, which requires the test
-       pin of each of the 15 clock gates to be ``scan_mode`` itself and no
+       pin of each clock gate (23 from release 1.2 on) to be ``scan_mode`` itself and no
        enable to be constant
      - the check fails on the mutant itself (``tests/cases/clock_gate_bad.ys``)
    * - the table loader's ``taking`` stuck at 1 for the lane field of its
@@ -125,10 +125,43 @@ passed on the RTL of d0ce000 (lemma in 133 s, comparison in 55 s, side by
 side), and the late-lane loader fails the lemma at step 81 and the comparison
 at step 21.
 
+Clock gates of the configuration registers
+------------------------------------------
+
+From release 1.2 on, each lane clocks its reach registers and its SRAM write
+data registers behind gates of their own (specification, section Power).
+Whether a reach register is right when an object uses it depends on the reach
+gate opening in the cycle after each station access and after each reset, and
+the testbench cannot show it: a variant whose gate lacks the station's output
+valid passed all 16 bench runs, because every later access of the bench's
+configuration sequences opens the gate again. ``make check-config-gate``
+proves on one lane, by k-induction (12 steps, in about 2 s), that every reach
+register equals the lane station's half-length plus its layer's bin width
+from the second edge after any reset on, whenever no access is leaving the
+station. Resets of one cycle are allowed, which is what a short pulse on
+``core_rst_n`` gives. The proof fails on the variant without the output valid
+(``tests/cases/config_gate_mutant.patch``, in ``make checks-bad``) and on one
+without the edge after a reset (``tests/cases/config_gate_short_reset.patch``,
+run by hand), which the first version of the gate was. The proof also holds
+the gate closed, out of reset, while no access passes, so that a gate that
+stays open in traffic fails it too. The sign-off's mutant check of run r20
+found such a mutant (survivor 15, the reset term of lane 0's reach gate
+inverted), which changes no port and no reach; the proof fails on it
+(``tests/cases/config_gate_open.patch``, run by hand).
+
+The SRAM address and mask pins are held to 1.5 ns by sign-off and to the
+specification's 0.75 ns by ``make check-sram-slew``, which reads the 160 pins'
+slew at ss on the extracted routed layout, and fails on the placed base
+against a limit of 0.01 ns in ``make checks-bad``.
+
 Known weaknesses
 ----------------
 
-* Two mutants still count as survivors of the sign-off mutant check, because
+* In run r20 two mutants survive the sign-off mutant check of every design:
+  survivor 12, a station clock gate's test pin stuck at 1, which the clock
+  gate check catches, and survivor 15, the reset term of a lane's reach gate
+  inverted, which the config gate proof catches (above). Neither changes a
+  port. Before release 1.2, two mutants counted as survivors, because
   neither changes a port. The bench cannot watch a gated clock, since it stays
   at the ports and the mutant runs use a flat netlist, so the clock gate
   mutant is caught only by the clock gate check. The mutant check's own proof

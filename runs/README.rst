@@ -207,3 +207,23 @@ routing 370.
      - 0
      - 44,626 (42,147 and 2,376 spares by the own check)
      - 469,952
+   * - `r18 <r18_power_analysis.rst>`_
+     - 7a9e3c5 (the layout of r17)
+     - power of release 1.1 by group, unit and net from r17's sign-off power run (113.32 mW); no layout made
+     - +0.431
+     - 0
+     - +0.103 (shift, ff)
+     - as r17
+     - 0
+     - 42,147 and 2,376 spares
+     - 469,952
+   * - `r19 <r19_power_trials.rst>`_
+     - 6056f59 and the commits before it, settings overridden on make's command line
+     - trials of the power, size and overflow measures: layouts to GDS in scratch folders, judged by the sign-off's power, slack, electrical and size checks; 108.2 to 111.1 mW
+     - +0.120 to +1.099
+     - 0
+     - +0.072 to +0.118
+     - 53 to 1,084 (global route before detailed routing)
+     - not run
+     - about 38,000 to 38,800 and the spares
+     - not recorded

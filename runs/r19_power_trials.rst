@@ -5,8 +5,9 @@ Run r19 judged each measure of the specification's section Power on a whole
 layout of the base, built with ``make gds`` into a scratch folder of its own
 and judged by the sign-off's ``--only power,slack,electrical,size``. Each trial
 changes one thing against the trial it names, mostly by overriding a setting
-on make's command line, and the kept settings are those of commit 0 of
-release 1.2 (see the table of runs). Power is the sign-off's figure at tt over
+on make's command line. The trials x1 to x10 build the RTL of release 1.1,
+and ya to yj the RTL with the new clock gates; the settings kept are those of
+commit 6056f59, whose base is recorded in run r20. Power is the sign-off's figure at tt over
 the workload's traffic window, slack is the sign-off's worst at any corner of
 either mode, and overflow is that of the global route before detailed routing,
 after the last repair of the global-route stage. Cells are the placed cells of
@@ -80,10 +81,17 @@ Outcome
 The kept measures are the slew limit, placement that sees the router's
 tracks, the met1 reserve of 0.3, the pool held at 132 tiles, and the two clock
 gates of each lane. Together they bring the base from 113.3 mW to between
-108.3 and 109.8 mW in the trials, and the cells from 42,147 to about 37,900
+108.3 and 109.8 mW in the trials, and the cells from 42,147 to about 38,000
 (spares apart). Neither the power target of 107.6 mW nor a global route free
-of overflow was reached by any trial. The base of release 1.2 and its figures
-are in the record of the release run.
+of overflow was reached by any trial.
+
+The trials did not run the sign-off's clock check. On the first build of the
+kept settings it found 796 clock pins over its slew limit of 150 ps at tt,
+because the tree builder followed the constraints' new clock-path limit of
+0.75 ns. Holding the clock sinks to 0.2 ns at ss in the tree builder gave
+106 ps at tt and 111.55 mW, and 0.25 ns (trial z1) gave 127 ps and 109.70 mW,
+with clkbuf_8 at the sinks (z2) 5.09 ns of insertion at ss. The base of
+release 1.2 is z1's layout, recorded in run r20.
 
 Not checked
 -----------
