@@ -470,6 +470,19 @@ static drop, VDD                0.55%               0.55%               0.55%
 power at tt                     113.3 mW            113.4 mW            113.5 mW
 ==============================  ==================  ==================  ==================
 
+In release 1.2 both revisions are made again on the new base (run r20),
+``rmap_displaced`` with 19 of its new gates on spare cells:
+
+==============================  ==================  ==================  ==================
+figure                          base                ``rmap_eta_flag``   ``rmap_displaced``
+==============================  ==================  ==================  ==================
+scan flops, longest chain       8,047, 776          8,050, 778          8,094, 785
+core_clk insertion, ss / ff     4.543 / 1.686 ns    4.543 / 1.685 ns    4.553 / 1.690 ns
+core_clk skew, ss / ff          0.237 / 0.109 ns    0.230 / 0.106 ns    0.238 / 0.109 ns
+static drop, VDD                0.50%               0.50%               0.52%
+power at tt                     109.7 mW            109.8 mW            112.2 mW
+==============================  ==================  ==================  ==================
+
 All three meet the specification's 0.30 ns of skew. In run r14 the repairs of
 ``rmap_displaced`` had resized two input registers, which held fill then
 moved about 150 um, and its skew reached 0.323 ns; since run r15 the ECO stage

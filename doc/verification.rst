@@ -157,10 +157,11 @@ against a limit of 0.01 ns in ``make checks-bad``.
 Known weaknesses
 ----------------
 
-* In run r20 two mutants survive the sign-off mutant check of every design:
-  survivor 12, a station clock gate's test pin stuck at 1, which the clock
-  gate check catches, and survivor 15, the reset term of a lane's reach gate
-  inverted, which the config gate proof catches (above). Neither changes a
+* In run r20 two mutants survive the sign-off mutant check: survivor 12, a
+  station clock gate's test pin stuck at 1, in all three designs, which the
+  clock gate check catches, and survivor 15, the reset term of a lane's reach
+  gate inverted, in the base and ``rmap_eta_flag``, which the config gate
+  proof catches (above). Neither changes a
   port. Before release 1.2, two mutants counted as survivors, because
   neither changes a port. The bench cannot watch a gated clock, since it stays
   at the ports and the mutant runs use a flat netlist, so the clock gate

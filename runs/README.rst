@@ -227,3 +227,23 @@ routing 370.
      - not run
      - about 38,000 to 38,800 and the spares
      - not recorded
+   * - `r20 <r20_release.rst>`_
+     - 6056f59
+     - release 1.2: ``make signoff`` of all three designs on a clean clone with ``--record``, SIGNOFF OPEN each on the power goal alone, own checks 9 of 9 and 6 of 6, routed netlists proved; 109.70 mW (figures of the base here)
+     - +0.448
+     - 0
+     - +0.082 (shift, ff)
+     - 158 (global route before detailed routing)
+     - 0
+     - 40,648 (38,118 and 2,376 spares by the own check)
+     - not recorded
+   * - `r21 <r21_metal_new_base.rst>`_
+     - 57d4721
+     - ``rmap_eta_flag`` in metal alone on the r20 base: 77 spares taken, routing found no access to three spare outputs, no layout
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not routed
+     - as r20, no cell added
+     - as r20
