@@ -754,7 +754,8 @@ channel, and the areas of the input stage and the control station. That
 gives 2,376 spare cells and 20,315 um2, 5.6% of the placed cells and 0.5%
 of the core. The size check counts them on a line of their own, since they
 carry no logic of the design; they are there for the late changes that the
-requirements announce.
+requirements announce. From release 1.2 on the pool keeps its 132 tiles from
+base to base: when more bins qualify, the 132 with most logic take a tile.
 
 ``rmap_eta_flag`` takes 60 of them (run r12), spread over the lanes' range
 tests, the input stage and the control station. The rest is the reserve for a
@@ -762,11 +763,13 @@ further fix of that size anywhere in the logic, since every bin of logic
 keeps most of its tile.
 
 A tile's cells are placed together in two rows and then legalized with the
-logic. A tile stays clear of the gcells that overflowed at global route in
-the base without spares (run r11, commit b7127c2), whose boxes are kept in
-``flow/spare_keepout.csv``, generated from that run's congestion report by
-``flow/spare_keepout.py``. Its anchor moves to the nearest free point of its
-bin.
+logic. A tile stays clear of the gcells that overflowed at global route in an
+earlier build of the base, whose boxes are kept in ``flow/spare_keepout.csv``,
+generated from that build's congestion report by ``flow/spare_keepout.py``:
+run r11 for release 1.1, and the first build of the release 1.2 settings for
+release 1.2. Its anchor moves to the nearest free point of its bin. The
+overflow moves with the tiles themselves, so 27 spare cells of release 1.2
+(run r20) lie in gcells that overflow in its own global route.
 
 Spare flip-flops
 ~~~~~~~~~~~~~~~~
