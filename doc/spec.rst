@@ -337,8 +337,10 @@ Clocks, scan and power
 
 ``core_clk`` (12.475 ns) drives about 9,000 registers and the SRAM clock pins.
 Each lane's datapath and SRAM clocks, each station and the table loader sit
-behind clock gates (sky130_fd_sc_hd__sdlclkp). A lane's SRAM clocks are enabled
-in the cycles in which the lane looks up an object or the loader reaches it.
+behind clock gates (sky130_fd_sc_hd__sdlclkp), and from release 1.2 on so do
+each lane's reach registers and SRAM write data registers (section Power). A
+lane's SRAM clocks are enabled in the cycles in which the lane looks up an
+object or the loader reaches it.
 The curvature SRAMs' unused port 1 has its clock tied low and its select high,
 because the SRAM's Liberty charges 9.6 pJ for every clock edge whatever the
 select (finding R15). ``ring_clk`` (50 ns) drives only the ring bridge. The two
