@@ -247,3 +247,13 @@ routing 370.
      - not routed
      - as r20, no cell added
      - as r20
+   * - `r22 <r22_release_mode.rst>`_
+     - cd15d6e (tag ``release-1.2``)
+     - ``make signoff`` of all three designs on a clean clone with ``--release``: SIGNOFF FAIL each on the power goal alone, every other check passing, ``record`` included; own checks 9 of 9 and 6 of 6; layouts as r20
+     - +0.448
+     - 0
+     - +0.082 (shift, ff)
+     - as r20
+     - 0
+     - as r20
+     - not recorded

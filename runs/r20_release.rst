@@ -10,10 +10,10 @@ wrote every design's figures into ``runs/signoff.csv``. It took 63.5 min and
 exited 0. The base's final.def is byte for byte that of trial z1 of the
 same settings (7cc1231b...), so the layout repeats.
 
-The sign-off's release mode was not run. The power goal of 107.6 mW stands
-open in every design's configuration, and the release mode fails any open
-item, so it cannot pass until the goal is met. Release 1.1 (run r17) stays
-the last release signed off in full.
+The power goal of 107.6 mW stands open in every design's configuration, and
+the release mode fails any open item, so it cannot pass until the goal is
+met. Run r22 ran it on the tag and found the goal the only failing check of
+each design. Release 1.1 (run r17) stays the last release signed off in full.
 
 Verdicts
 --------
@@ -131,5 +131,5 @@ Misses
 Not run
 -------
 
-``make signoff-metal`` on the new base, and the sign-off's release mode
-(above). ``make views-all`` was not run on this layout.
+``make views-all`` was not run on the revisions' layouts; ``make views`` built
+and read back the base's 11 views. The metal-only form is run r21.
