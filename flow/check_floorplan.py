@@ -9,6 +9,7 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
+import footprint  # noqa: E402
 import settings  # noqa: E402
 
 BUFFER = re.compile(r"__(clk)?(buf|inv|dlygate|clkdlybuf|dlymetal)\w*_\d+$")
@@ -550,6 +551,33 @@ def check_scan(checks, lef, placed, values, rtl_files):
     return spans
 
 
+def check_footprint(checks, placed, path):
+    die, pins = footprint.read_table(path)
+    problems = []
+    if any(abs(a - b) > 0.0005 for a, b in zip(placed.die, die)):
+        problems.append("die " + " ".join(f"{value:.3f}" for value in placed.die) + " against "
+                        + " ".join(f"{value:.3f}" for value in die))
+    wanted = defaultdict(list)
+    for pin in pins:
+        wanted[pin["name"]].append((pin["layer"], pin["box"]))
+    for name, pin in sorted(placed.pins.items()):
+        have = sorted((port["layer"], port.get("box")) for port in pin["ports"])
+        want = sorted(wanted.pop(name, []))
+        if len(have) != len(want):
+            problems.append(f"{name} has {len(have)} shapes against {len(want)}")
+            continue
+        for (layer, box), (want_layer, want_box) in zip(have, want):
+            if layer != want_layer or box is None or any(abs(a - b) > 0.0005 for a, b in zip(box, want_box)):
+                shown = "none" if box is None else " ".join(f"{value:.3f}" for value in box)
+                problems.append(f"{name} on {layer} at {shown} against {want_layer} at "
+                                + " ".join(f"{value:.3f}" for value in want_box))
+                break
+    problems += [f"{name} has no pin" for name in sorted(wanted)]
+    checks.report("footprint", not problems,
+                  f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um and {len(pins)} pin shapes as the footprint gives" +
+                  (f"; {len(problems)} differences: {'; '.join(problems[:4])}" if problems else ""))
+
+
 def check_routing(checks, values, scripts, guides):
     problems = []
     allowed = METALS[:4]
@@ -583,6 +611,7 @@ def main():
     parser.add_argument("--settings", default=str(settings.SETTINGS_FILE))
     parser.add_argument("--flow-scripts", nargs="*", default=[], help="stage scripts that must keep the layers")
     parser.add_argument("--guides", help="global route guides")
+    parser.add_argument("--footprint", required=True, help="the block's footprint table")
     arguments = parser.parse_args()
 
     values = settings.load(arguments.settings)
@@ -604,6 +633,7 @@ def main():
     check_sram_registers(checks, lef, placed, values)
     spans = check_scan(checks, lef, placed, values, arguments.rtl)
     check_pins(checks, placed, values, arguments.pin_order, spans)
+    check_footprint(checks, placed, arguments.footprint)
     check_routing(checks, values, arguments.flow_scripts, arguments.guides)
     print(f"{checks.failed} of the floorplan and scan targets missed" if checks.failed else
           "all floorplan and scan targets met")

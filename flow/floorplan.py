@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Die, core, SRAM positions and channel blockages of rmap, written as Tcl."""
+"""Core, SRAM positions and channel blockages of rmap in its footprint, written as Tcl."""
 
 import argparse
 import math
 import sys
 
+import footprint
 import settings
 
 GRID = 0.005
@@ -14,23 +15,19 @@ def snap(value, step=GRID):
     return round(round(value / step) * step, 4)
 
 
-def plan(cell_area, macro_width, macro_height, lanes, row_height, site_width, values):
-    utilization = settings.number(values, "CORE_UTILIZATION") / 100
-    aspect = settings.number(values, "DIE_ASPECT")
+def plan(cell_area, macro_width, macro_height, lanes, row_height, site_width, values, die):
     margin = row_height * round(settings.number(values, "CORE_MARGIN") / row_height)
-
-    # Core area and die height
-    # With die width k H and core (k H - 2m) by (H - 2m), the core area A gives
-    # k H^2 - 2m (k + 1) H + 4m^2 - A = 0.
     macro_area = 2 * lanes * macro_width * macro_height
-    core_target = (cell_area + macro_area) / utilization
-    b = 2 * margin * (aspect + 1)
-    c = 4 * margin * margin - core_target
-    die_height = (b + math.sqrt(b * b - 4 * aspect * c)) / (2 * aspect)
+
+    # Die and rows
+    # The die is the footprint's. Its height must hold whole rows inside the
+    # margins, or the rows would not meet the supply pins.
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
     rows = round((die_height - 2 * margin) / row_height)
     core_height = rows * row_height
-    die_height = snap(core_height + 2 * margin)
-    die_width = snap(aspect * die_height)
+    if abs(core_height + 2 * margin - die_height) > GRID / 2 or die[0] != 0 or die[1] != 0:
+        sys.exit(f"floorplan: the footprint's die {die} does not hold whole rows inside the margin")
 
     # Rows start on whole row heights and sites from the die's corner, so the
     # core's sides go to the nearest site and its margins agree within a site.
@@ -87,7 +84,6 @@ def plan(cell_area, macro_width, macro_height, lanes, row_height, site_width, va
         "die": (0.0, 0.0, die_width, die_height),
         "core": core,
         "rows": rows,
-        "core_target": core_target,
         "utilization": (cell_area + macro_area) / (core_width * core_height),
         "locations": locations,
         "blockages": blockages,
@@ -103,18 +99,18 @@ def main():
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--row-height", type=float, required=True)
     parser.add_argument("--site-width", type=float, required=True)
+    parser.add_argument("--footprint", required=True, help="the block's footprint table")
     arguments = parser.parse_args()
 
     values = settings.load()
+    die, pins = footprint.read_table(arguments.footprint)
     result = plan(arguments.cell_area, arguments.macro_width, arguments.macro_height,
-                  arguments.lanes, arguments.row_height, arguments.site_width, values)
+                  arguments.lanes, arguments.row_height, arguments.site_width, values, die)
 
-    die = result["die"]
     core = result["core"]
     print(f"# {arguments.cell_area:.1f} um2 of cells and {2 * arguments.lanes} SRAMs "
-          f"at {values['CORE_UTILIZATION']}%: {result['utilization'] * 100:.2f}% on "
-          f"{result['rows']} rows")
-    print("set die_area {%g %g %g %g}" % die)
+          f"in the footprint's die: {result['utilization'] * 100:.2f}% on {result['rows']} rows")
+    print("set die_area {%g %g %g %g}" % result["die"])
     print("set core_area {%g %g %g %g}" % core)
     print("set sram_location [dict create \\")
     for key, (x, y) in sorted(result["locations"].items()):

@@ -51,7 +51,7 @@ foreach lib [[ord::get_db] getLibs] {
 set plan [exec python3 flow/floorplan.py --cell-area $cell_area --lanes $lanes \
     --macro-width $sram_width --macro-height $sram_height \
     --row-height [expr {double([$site getHeight]) / $units}] \
-    --site-width [expr {double([$site getWidth]) / $units}]]
+    --site-width [expr {double([$site getWidth]) / $units}] --footprint $::env(FOOTPRINT)]
 set plan_file [open $results/1_floorplan_plan.tcl w]
 puts $plan_file $plan
 close $plan_file

@@ -107,50 +107,6 @@ proc serpentine {flops column_width} {
     return [lmap item $keyed {lindex $item 3}]
 }
 
-# North pins that stay
-set die [$block getDieArea]
-set pin_spacing [expr {round(2 * $::env(NORTH_PIN_PITCH) * $units)}]
-set taken {}
-foreach bterm [$block getBTerms] {
-    if {[regexp {^scan_(in|out)\[} [$bterm getName]]} {
-        continue
-    }
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[$box yMax] == [$die yMax]} {
-                lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
-            }
-        }
-    }
-}
-
-# A scan port goes on the north edge above its chain's end stage, or at the
-# nearest place that keeps two pin pitches to every other pin.
-proc place_scan_port {name inst} {
-    global taken pin_spacing units die
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    for {set step 0} {$step < 1000} {incr step} {
-        foreach candidate [list [expr {$x + $step * $pin_spacing / 2}] [expr {$x - $step * $pin_spacing / 2}]] {
-            set free 1
-            foreach other $taken {
-                if {abs($candidate - $other) < $pin_spacing} {
-                    set free 0
-                    break
-                }
-            }
-            if {$free && $candidate > [$die xMin] && $candidate < [$die xMax]} {
-                lappend taken $candidate
-                place_pin -pin_name $name -layer $::env(PIN_LAYER_HORIZONTAL_EDGES) \
-                    -location [list [expr {double($candidate) / $units}] [expr {double([$die yMax]) / $units}]] \
-                    -force_to_die_boundary
-                return
-            }
-        }
-    }
-    error "scan_stitch: no place on the north edge for $name"
-}
-
 # Stitching
 proc drives_anything {inst} {
     foreach iterm [$inst getITerms] {
@@ -229,8 +185,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set box [[lindex $flops end] getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
-    place_scan_port "scan_in\[$chain\]" [lindex $flops 0]
-    place_scan_port "scan_out\[$chain\]" [lindex $flops end]
     puts "scan_stitch: chain $chain on $clock, $count flip-flops"
 }
 close $report

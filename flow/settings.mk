@@ -3,8 +3,11 @@
 # this file for the Python steps and the floorplan check.
 
 # Floorplan
-# The margin is six rows, since rows start on whole row heights from the die's
-# corner.
+# The die and every pin are the footprint's, which releases 1.0 and 1.1 gave
+# the chip. The floorplan check still holds the die to the starting
+# utilization and the aspect ratio of the specification. The margin is six
+# rows, since rows start on whole row heights from the die's corner.
+FOOTPRINT ?= doc/footprint.csv
 CORE_UTILIZATION ?= 44
 DIE_ASPECT ?= 2.5
 CORE_MARGIN ?= 16.32
@@ -29,8 +32,6 @@ TAP_DISTANCE ?= 14
 
 # Pins
 PIN_LAYER_HORIZONTAL_EDGES ?= met2
-PIN_CORNER_MARGIN ?= 40
-NORTH_PIN_PITCH ?= 4.6
 
 # Power grid
 POWER_NET ?= VDD
