@@ -20,7 +20,13 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
 The rows G1 to G4 are findings of a review of release 1.1. The rows Q1 to Q11
 come from a review of the specification's section Power by a reviewer with no
 part in it, made before the RTL of release 1.2 changed, with the figures of
-run r18 and of the first trials of run r19.
+run r18 and of the first trials of run r19. The rows L1 to L6 come from a review of the
+specification's section Layer mask and the interface's rows for it, by a
+reviewer who had no part in them and was given only the requirements, the
+change request and those sections, made before the RTL patch of
+``rmap_layer_mask`` was written. Its figures are estimates from the
+specification's geometry and the slow-corner Liberty, and the cases that hold
+are kept in its working notes, not here.
 
 .. list-table::
    :header-rows: 1
@@ -579,3 +585,55 @@ run r18 and of the first trials of run r19.
        formal check proves that every reach register equals its sum once the
        station's output valid is low, and is seen to fail on that variant.
      - ``make check-config-gate`` and ``make check-config-gate-bad``
+   * - L1
+     - Each mask bit drives one gate in all four lanes, from the control
+       station at the north end of the centre strip. The metal-only stage
+       buffered a new net only towards its farthest load, so the branch to
+       the other half of the core hangs on one buf_4: about 367 fF against
+       its limit of 353 fF, and over the slew limit of 1.5 ns.
+     - serious
+     - The stage splits a buffer's far loads by the side they lie on, and
+       each side gets its own chain of buffers at most 300 um apart
+       (specification, section Metal-only method, step 4).
+     - the metal-only stage's report and the electrical group of the
+       ``rmap_layer_mask`` sign-off
+   * - L2
+     - The cost table gave 64 lane gates where its text gave 32, and about
+       40 repeaters where a buffer every 300 um on every branch needs 56
+       to 90. In metal alone the sign-off's count of added and moved
+       instances reads 0, so the limit of 250 is not shown by it.
+     - minor
+     - The table gives 32 gates and 56 to 90 repeaters, and the run record
+       counts the spares taken, by kind, against the limit.
+     - the metal-only stage's spare report and the run record
+   * - L3
+     - The spare flip-flops of the bins around the ring bridge are on
+       ``ring_clk``, and the stage picked a spare flip-flop by kind alone, so
+       a mask bit could land on the ring clock.
+     - minor
+     - The stage takes for a new register only a spare flip-flop whose clock
+       traces back to ``core_clk`` without a clock gate.
+     - equivalence and crossings of the ``rmap_layer_mask`` sign-off, the own
+       equivalence check
+   * - L4
+     - "After either reset no layer is masked" contradicted the section's own
+       rule that a ring reset keeps the mask.
+     - minor
+     - Only a core reset clears the mask.
+     - the revision's reset runs
+   * - L5
+     - The interface's outcome table and its rule for accesses while running
+       still refused a ``LAYER_MASK`` write while ``RUN`` is 1, and the
+       specification still spoke of two revisions.
+     - minor
+     - Both rules name the exception, and the specification's introduction
+       and section Revisions name the third revision and its tests.
+     - the revision's register and mid-traffic runs
+   * - L6
+     - After a core reset, software that sets ``RUN`` before writing the mask
+       sends at least 64 crossings with the failed layer, because the frame
+       spacing keeps the second write 32 ring cycles behind the first.
+     - minor
+     - The specification and the interface say that the mask is written
+       again before ``RUN`` is set, while every request is empty.
+     - the revision's core reset run, which restores the mask in that order

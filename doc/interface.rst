@@ -97,7 +97,8 @@ done      001    the access was performed
 refused   010    closer than 32 ring cycles to the previous accepted frame to this
                  chip, or the previous access has no answer yet, or the core is in
                  reset, or a configuration or table access while ``RUN`` is 1 or the
-                 pipeline has not drained
+                 pipeline has not drained (in ``rmap_layer_mask``, a
+                 ``LAYER_MASK`` write is no configuration write)
 late      100    no answer from the core by the time the status byte leaves, because a
                  core reset came while the access was in flight; the access may or may
                  not have been performed, and a table write never in part
@@ -175,10 +176,10 @@ no reset, and a core reset leaves them unchanged.
 Accesses while running
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``CONTROL`` can be written at any time. Reads of every register but
-``TABLE_DATA`` are accepted at any time. Every other write, and a read of
-``TABLE_DATA``, is accepted only while ``RUN`` is 0 and the pipeline has drained,
-and is refused otherwise.
+``CONTROL`` can be written at any time, and so can ``LAYER_MASK`` in
+``rmap_layer_mask``. Reads of every register but ``TABLE_DATA`` are accepted
+at any time. Every other write, and a read of ``TABLE_DATA``, is accepted only
+while ``RUN`` is 0 and the pipeline has drained, and is refused otherwise.
 
 When requests meet
 ------------------
@@ -249,11 +250,11 @@ Objects during a core reset
 Revisions
 ---------
 
-Two revisions of ``rmap`` follow the base as ECOs, each made on the base alone.
-``rmap_displaced`` decodes ``DV_CONTROL`` and ``BEAM_HALF_DV``, and
-``rmap_eta_flag`` adds ``STATUS.ETA_RANGE``. Each revision reads the other's
-fields as 0, as the base does, and the ports and every other register are as in
-the base. Their arithmetic and pipeline are in the specification, section
+Three revisions of ``rmap`` follow the base, each made on the base alone.
+``rmap_displaced`` decodes ``DV_CONTROL`` and ``BEAM_HALF_DV``,
+``rmap_eta_flag`` adds ``STATUS.ETA_RANGE``, and ``rmap_layer_mask`` adds
+``LAYER_MASK``. Each revision reads the others' fields as 0, as the base does,
+and the ports and every other register are as in the base. Their arithmetic and pipeline are in the specification, section
 Revisions.
 
 Revision registers
@@ -269,6 +270,8 @@ address  name              where      fields                           reset  ac
                                       REFUSED, ``[2]`` ETA_RANGE
 0x08     ``DV_CONTROL``    input      ``[0]`` ENABLE, ``[13:8]`` TYPE  0      read, write  ``rmap_displaced``
 0x13     ``BEAM_HALF_DV``  each lane  ``[7:0]``                        0      read, write  ``rmap_displaced``
+0x09     ``LAYER_MASK``    control    ``[7:0]`` bit ``k`` masks layer  0      read, write  ``rmap_layer_mask``
+                                      ``k``
 =======  ================  =========  ===============================  =====  ===========  ==================
 
 ``DV_CONTROL`` and ``BEAM_HALF_DV`` follow the base rules. A write is a
@@ -277,6 +280,15 @@ drained, and a read is accepted at any time. ``BEAM_HALF_DV`` is a lane
 register, so a write reaches every lane whose bit is set in
 ``CONTROL.LANE_MASK``, and a read returns the lane named in COMMAND ``[2:0]``,
 or 0 for a lane number of ``LANES`` or more. ``STATUS`` stays read-only.
+
+``LAYER_MASK`` is in the ``core_clk`` domain and follows the rule of
+``CONTROL``: reads and writes are accepted at any time, also while ``RUN`` is
+1. While bit ``k`` is 1, every request carries zeros in layer ``k``'s 64
+bits (``req_data[64k+63:64k]`` of the first beat for ``k`` below 4, and
+``req_data[64(k-4)+63:64(k-4)]`` of the second beat otherwise). Every crossing
+still gets both request beats with ``req_valid``, ``req_first`` and
+``req_bx`` as in the base, also with all eight bits set, so the latency and
+the rate of requests do not change.
 
 An object is displaced when ``DV_CONTROL.ENABLE`` is 1 and its type equals
 ``DV_CONTROL.TYPE``, and its z window then uses ``BEAM_HALF_DV`` of its lane in
@@ -333,13 +345,34 @@ A ``DV_CONTROL`` or ``BEAM_HALF_DV`` write and a crossing
 An ``ETA_RANGE`` event and the clearing of a ``STATUS`` read
    The set wins, and the bit stays 1 for the next read.
 
+A ``LAYER_MASK`` write and a crossing
+   Let ``s`` be the ``ring_clk`` rising edge that sends the write (the edge
+   after the one that samples byte 7), ``c0`` the last ``core_clk`` rising
+   edge at or before ``s``, ``c1`` the next one, and so on. A crossing whose
+   first beat is sampled at ``c4`` or later is processed with the new mask. One
+   sampled before ``c0`` is processed with the old mask. A crossing sampled
+   at ``c0`` to ``c3`` is processed with the old mask, with the new mask, or
+   with the old mask for its first beat's objects and the new mask for its
+   second beat's; the order is free, but at most one crossing is processed
+   with both values, and never with the new value before the old. Counted
+   without clock delays, as a simulation of the RTL counts them, the crossing
+   sampled at ``c1`` is the mixed one, and the window allows about one core
+   cycle either way for the clock insertion delay and a late synchronizer
+   (finding E4). Every crossing whose first beat comes after the write's frame
+   has left this chip marked done is processed with the new mask.
+
 Revision registers and a core reset
-   A core reset clears ``DV_CONTROL``, ``BEAM_HALF_DV`` in every lane and
-   ``ETA_RANGE``. A ``STATUS`` read after the reset returns ``ETA_RANGE`` as
+   A core reset clears ``DV_CONTROL``, ``BEAM_HALF_DV`` in every lane,
+   ``LAYER_MASK`` and ``ETA_RANGE``. The first crossing processed after the
+   reset has no layer masked, so ``LAYER_MASK`` must be written again before
+   ``RUN`` is set. A ``STATUS`` read after the reset returns ``ETA_RANGE`` as
    0, whatever objects came just before it, and the bit stays 0 until ``RUN``
    is set again.
 
 Revision registers and a ring reset
-   A ring reset leaves ``DV_CONTROL``, ``BEAM_HALF_DV`` and ``ETA_RANGE`` as
-   they are, and objects keep setting ``ETA_RANGE`` during it. A status read
+   A ring reset leaves ``DV_CONTROL``, ``BEAM_HALF_DV``, ``LAYER_MASK`` and
+   ``ETA_RANGE`` as they are, crossings keep the layer mask, and objects keep
+   setting ``ETA_RANGE`` during it. A ``LAYER_MASK`` write that the core has
+   taken before the reset is performed, and one that it has not taken is not
+   (section A ring access and a ring reset). A status read
    that the reset cuts short clears nothing.

@@ -12,8 +12,8 @@ The block is one flat sky130hd macro, ``rmap``, with eight SRAMs for
 ``LANES`` = 4, timed at 80.16 MHz (12.475 ns) at ss_100C_1v60. Its ports and
 registers are given in the Tatoosh-RMAP interface document, and this document
 explains how it works, with the exact arithmetic that the reference model and
-the testbench follow. The two later revisions, made as ECOs on the routed base,
-are described in section Revisions.
+the testbench follow. The three later revisions, made on the routed base, are
+described in section Revisions.
 
 Function
 --------
@@ -810,14 +810,18 @@ The change is a scripted stage on the routed base database:
    each input on the base's extracted wires at the slow corner, and with
    2 ns of the cycle left for the wires between the tiles. It proves its own
    mapping. New registers map one to one onto spare flip-flops.
-3. Each mapped cell takes a free spare of its kind, nearest first, and the
+3. Each mapped cell takes a free spare of its kind, nearest first (a new
+   register only a spare flip-flop on an ungated ``core_clk`` leaf), and the
    places are then improved by moves and swaps that shorten the wires: for a
    net of the base the distance to its nearest pin, since the router joins a
    new pin to the nearest wire, and for a new net its half perimeter. A spare
    must lie within 150 um of the box of the pins that it joins.
 4. A new net with a load more than 150 um from its driver gets the free spare
    buffer nearest to the driver, and further buffers up to 300 um apart
-   towards its farthest load.
+   towards its farthest load. A buffer's far loads are split by the side of
+   the buffer that they lie on, and each side gets a chain of its own, so a
+   net that branches across the core is buffered on every branch (finding
+   L1).
 5. The spares' inputs are taken off their tie net and joined to the patch's
    nets, and the patched loads of existing cells move to the new nets. No
    cell is added, removed, moved or resized.
@@ -853,17 +857,19 @@ ECO revisions are made on the routed database of the frozen design.
 Revisions
 ---------
 
-Two changes arrive after the RTL freeze, and each is made as an ECO on the
-routed database of the base design. ``rmap_displaced`` gives displaced-vertex
-candidates a second beam-spot half-length, and ``rmap_eta_flag`` reports
-objects whose eta falls outside the eta table. Each revision is made on the
-base alone, never on top of the other, so it reads the other's registers and
+Three changes arrive after the RTL freeze, and each is made on the routed
+database of the base design. ``rmap_displaced`` gives displaced-vertex
+candidates a second beam-spot half-length, ``rmap_eta_flag`` reports objects
+whose eta falls outside the eta table, and ``rmap_layer_mask`` (release 1.3)
+keeps chosen tracker layers out of the requests. Each revision is made on the
+base alone, never on top of another, so it reads the others' registers and
 status bit as 0, as the base does (finding R12). The RTL of a revision is a
 patch to the frozen RTL, and whatever this section does not mention behaves as
 in the base.
 
 An ECO may add or move at most 250 instances, with the clock tree frozen, so
-both changes are kept small and local. They reuse the stations' write and read
+the changes are kept small and local. The first two are described here, and
+the layer mask, which is made in metal alone, in its own section below. They reuse the stations' write and read
 paths, carry a 1-bit flag instead of a wider value, and put every new flop on a
 clock leaf that already serves its neighbours. The counts below are estimates
 taken from the logic, priced as in the base synthesis of the frozen RTL
@@ -1083,6 +1089,141 @@ therefore takes no spare. Sign-off then counts 55 added, 1 moved, 2 resized
 and none removed: 56 against the limit (runs r15 and r17). Made in metal
 alone on the spare cells, it misses setup and the slew limit at the slow
 corner (runs r13 and r16), so the release keeps this ECO.
+
+Layer mask
+~~~~~~~~~~
+
+A tracker layer whose modules cannot be read out, because a power group or
+an optical link has failed, must stay out of the requests until it is
+repaired, or the hub waits for modules that cannot answer. The revision
+``rmap_layer_mask`` adds the register ``LAYER_MASK`` (address 0x09), one bit
+per layer. A set bit ``k`` removes layer ``k``'s 64 module bits from every
+request::
+
+    request[k] = 0                                 if LAYER_MASK[k] = 1
+                 OR of the objects' masks of k     otherwise
+
+For example, with ``LAYER_MASK`` = 0x24 every first request beat carries
+zeros in ``req_data[191:128]`` (layer 2), every second beat carries zeros in
+``req_data[127:64]`` (layer 5), and the other six layers are as in the base.
+The mask touches only the module bits. Every crossing still gets its request
+of two beats, with ``req_valid``, ``req_first`` and ``req_bx`` as in the
+base, also when all eight bits are set and ``req_data`` is zero in both beats.
+Throughput (one request every two cycles) and latency (8 cycles) do not
+change. After a core reset no layer is masked, and a ring reset leaves the
+mask as it is.
+
+Address 0x09 is free in every design of the block. The stations decode the
+whole register address, and no station of the base or of a revision decodes
+0x09: the control station takes 0x00 and 0x01, the input stage 0x02 to 0x05
+and, in ``rmap_displaced``, 0x08, the table loader 0x06 and 0x07, and the lane
+stations 0x10 to 0x2F. In the base, 0x09 reads as 0 and a write to it is a
+configuration write with no effect.
+
+Where the mask acts
+^^^^^^^^^^^^^^^^^^^
+
+``LAYER_MASK`` sits in the control station beside ``CONTROL``. Each bit runs
+to the layer unit of its layer in every lane, where it clears the window valid
+ahead of the ring select registers of edge 5. Both beats pass the same gate
+one edge apart. A masked layer then loads zero ring selects for both beats, so
+its 64 bits of the lane's request are zero in the accumulator, and the union
+and the output stage see an empty layer. That makes the mask cost one gate per
+layer and lane, 32 in all, instead of one per request bit. The hub orders the request pins by layer, across the lanes (section
+Request), and since every lane clears the same layer, the 64 pins of a masked
+layer carry zeros in that layer's beat whatever lane an object took.
+
+The register and its write enable sit on the ungated ``core_clk`` leaf, not
+on the station's gated clock, so that a change in metal alone can make them
+from spare flip-flops (section Spare flip-flops). A write is performed at the
+edge at which the control station leaves its decision state, the same edge
+that writes ``CONTROL``.
+
+=====================================================  =====  ======================
+part                                                   flops  other cells
+=====================================================  =====  ======================
+``LAYER_MASK``, write enable, reset and read-back      8      about 30
+address decode and the write rule                      0      about 6
+window valid per layer, four lanes                     0      32
+repeaters from the control station to the lanes        0      56 to 90
+total                                                  8      124 to 158
+=====================================================  =====  ======================
+
+Each mask bit drives one gate in every lane, so its net spans the core, from
+the control station at the north end of the centre strip to the south band of
+lanes 0 and 3, about 2.5 mm of tree. With a buffer at most every 300 um on
+every branch that takes 7 to 11 buffers a bit (finding L1). Made in metal
+alone, the change adds and moves no cell, so the sign-off's count of added and
+moved instances reads 0, and the limit of 250 is held by the count of spare
+cells taken, which the metal-only stage reports by kind (finding L2).
+
+Writes while running
+^^^^^^^^^^^^^^^^^^^^
+
+A layer can fail in the middle of a run, so ``LAYER_MASK`` follows the rule of
+``CONTROL``: a write is accepted at any time, also while ``RUN`` is 1, and a
+read is accepted at any time. The pipeline is not stopped, so a crossing can
+be in flight when the mask changes. Let ``w`` be the core edge at which the
+write is performed. The ring selects of a crossing whose first beat is
+registered at edge ``n`` take the mask of the first beat at ``n + 5`` and of
+the second beat at ``n + 6``, so the crossing is processed:
+
+==================  ========================================================
+first beat at       mask used
+==================  ========================================================
+``w - 6`` or before the old mask for both beats
+``w - 5``           the old mask for the first beat's objects and the new
+                    mask for the second beat's
+``w - 4`` or later  the new mask for both beats
+==================  ========================================================
+
+So at most one crossing mixes the two values, and never the new value before
+the old. In that crossing, a layer that only one of the two values masks
+carries the masks of the objects of the beat that leaves it open. At the ports
+the request of a crossing registered at ``w - 5`` leaves at ``w + 2`` and
+``w + 3``.
+
+Counted at the ports, the write is performed at the sixth ``core_clk`` rising
+edge after the ``ring_clk`` edge that sends it (the edge after the one that
+samples byte 7), one edge after the core takes the access. Clock insertion and
+a late synchronizer move that by about one core cycle either way (finding E4),
+so the interface document states the window with that margin. Every crossing
+whose first beat comes after the write's frame has left this chip marked done
+is processed with the new mask, because the answer still has to pass the station
+chain and cross back into the ring domain.
+
+Resets
+^^^^^^
+
+A core reset alone clears ``LAYER_MASK`` with the rest of the configuration.
+No crossing in flight gets a request after the reset, and the first crossing
+processed after it is not masked. A ring reset alone leaves ``LAYER_MASK`` as
+it is, and crossings go on with the mask. A write that the core has taken
+before the ring reset is performed, and its answer is dropped, as for every
+access (section Ring reset alone). A write that the core has not taken is not
+performed. The first access after either reset follows the base rules: the
+control station takes no access for 16 core cycles after a core reset and 20
+after a ring reset, and the bridge refuses or delays frames as in the
+interface document.
+
+After a core reset the mask must be written again before ``RUN`` is set,
+since crossings processed with ``RUN`` = 1 and the mask still clear would
+carry the failed layer. With ``RUN`` at 0 every request is empty, so nothing
+leaks while the mask is restored (finding L6).
+
+Made in metal alone
+^^^^^^^^^^^^^^^^^^^
+
+The revision is made on the routed base by the metal-only stage (section
+Metal-only method), with the base's cells, clock tree and base layers held.
+Its eight flip-flops are spare flip-flops of the tiles nearest the control
+station, which already sit on ungated ``core_clk`` leaves and in scan chains.
+The gates of edge 5 sit in the lanes, within about 100 um of a spare tile, and
+the eight mask wires get spare buffers on their way across the core. The
+counts above are estimates, and the stage's own count replaces them.
+A spare flip-flop is taken for the register only where its clock is an
+ungated ``core_clk`` leaf, because the spare flip-flops of the bins around the
+ring bridge sit on ``ring_clk`` (finding L3).
 
 Tests of the revisions
 ~~~~~~~~~~~~~~~~~~~~~~
