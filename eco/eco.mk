@@ -1,7 +1,7 @@
 # Patched sources of the ECO revisions, their synthesis and sign-off
 
 # ECO names one revision or several, and all of them when it is not given.
-ECO_REVISIONS := rmap_displaced rmap_eta_flag
+ECO_REVISIONS := rmap_displaced rmap_eta_flag rmap_layer_mask
 ECO ?= $(ECO_REVISIONS)
 ECO_BUILD := build/eco
 ECO_LIMIT ?= 250
@@ -53,7 +53,7 @@ eco-bench: $(foreach revision,$(ECO),$(ECO_BUILD)/$(revision)/design.json)
 	done; \
 	exit $$status
 
-# Design, bench and mutants of both revisions, for CI
+# Design, bench and mutants of every revision, for CI
 eco-ci: $(foreach revision,$(ECO_REVISIONS),$(ECO_BUILD)/$(revision)/design.json)
 	status=0; \
 	for revision in $(ECO_REVISIONS); do \
