@@ -205,6 +205,26 @@ class Layout:
         return (sum(x for x, y in places) / len(places), sum(y for x, y in places) / len(places))
 
 
+def clock_root(layout, flop):
+    """Port at the root of a flip-flop's clock, or "gated" behind a clock gate."""
+    net = layout.net_of.get((flop, "CLK"))
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = [pin for instance, pin in layout.pins[net] if instance == "PIN"]
+        if ports:
+            return ports[0]
+        drivers = [(instance, pin) for instance, pin in layout.pins[net]
+                   if pin in ("X", "Y", "GCLK") and instance in layout.masters]
+        if len(drivers) != 1:
+            return None
+        instance, pin = drivers[0]
+        if pin == "GCLK":
+            return "gated"
+        net = layout.net_of.get((instance, "A"))
+    return None
+
+
 def read_mapped(path):
     """Cells and assigns of the mapped netlist."""
     text = open(path).read()
@@ -254,6 +274,9 @@ def assign(args):
         match = SPARE.match(name)
         if match and match.group(3) != "tie":
             free[match.group(3)].append(name)
+    # A new register takes a spare flip-flop on an ungated core_clk leaf only,
+    # never one at the ring bridge on ring_clk.
+    free["sdfxtp"] = [name for name in free.get("sdfxtp", []) if clock_root(layout, name) == "core_clk"]
     spare_q = {}
     for name in free.get("sdfxtp", []):
         spare_q[name] = layout.net_of.get((name, "Q"))
@@ -467,7 +490,11 @@ def assign(args):
     # new net behind a spare buffer. The first buffer is the free one nearest
     # to a gate that drives, so the drive-2 gate drives only a short wire; a
     # buffer that drives is followed by one up to twice that length further
-    # on, towards the farthest load, until every load is near its driver.
+    # on, towards the farthest load, until every load is near its driver. A
+    # buffer's far loads are split by the side of the buffer that they lie on
+    # (west, east, north or south, whichever the larger offset gives), and each
+    # side gets a chain of its own, so that a net across the die is buffered
+    # on every branch and not only towards its farthest load.
     connects = list(patch.connects)
     repeaters = 0
     notes = []
@@ -493,7 +520,15 @@ def assign(args):
         if not points:
             continue
         if by_name[driver]["kind"] == "buf":
+            def side(point):
+                dx, dy = point[0] - x, point[1] - y
+                return ("east" if dx > 0 else "west") if abs(dx) >= abs(dy) else ("north" if dy > 0 else "south")
             farthest = max(points, key=lambda point: abs(point[0] - x) + abs(point[1] - y))
+            branch = side(farthest)
+            far_nodes = [name for name in far_nodes if side(positions[name]) == branch]
+            far_fixed = [(instance, pin) for instance, pin in far_fixed if side(layout.places[instance]) == branch]
+            if len(far_nodes) + len(far_fixed) < len(points):
+                work.append(net)
             span = abs(farthest[0] - x) + abs(farthest[1] - y)
             share = min(1.0, 2 * args.buffer_length / span)
             aim = (x + share * (farthest[0] - x), y + share * (farthest[1] - y))
