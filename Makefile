@@ -274,9 +274,10 @@ ci-early: $(RESULTS)/5_3_dplace.odb
 	signoff run signoff/rmap.toml --early $(RESULTS)/5_3_dplace.def --out build/signoff/ci-early
 
 # Sign-off
-# The base to GDS, its whole sign-off, the project's own checks and the
-# equivalence of its routed netlist, then each ECO revision on the base's
-# routed database, with the same.
+# The base to GDS, its whole sign-off, the project's own checks, the
+# equivalence of its routed netlist and its hand-off views, then each revision
+# on the base's routed database, with the same: rmap_displaced and
+# rmap_eta_flag by ECO layout, and rmap_layer_mask in metal alone.
 # Everything runs, and the target fails if anything does. After a change that
 # moves the recorded figures, SIGNOFF_RECORD=--record writes them into
 # runs/signoff.csv instead of comparing.
@@ -284,17 +285,31 @@ ci-early: $(RESULTS)/5_3_dplace.odb
 # nothing may stay open.
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?= --release
+SIGNOFF_ECO := rmap_displaced rmap_eta_flag
+SIGNOFF_METAL := rmap_layer_mask
 
 signoff: $(RESULTS)/final.gds
 	status=0; \
 	signoff run signoff/rmap.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) equivalence EQ_NETLIST=$(RESULTS)/final.v || status=1; \
-	for revision in $(ECO_REVISIONS); do \
+	$(MAKE) --no-print-directory views || status=1; \
+	for revision in $(SIGNOFF_ECO); do \
 	    if $(MAKE) eco-layout ECO=$$revision; then \
 	        signoff run signoff/$$revision.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) || status=1; \
 	        $(MAKE) eco-checks ECO=$$revision || status=1; \
 	        $(MAKE) eco-equivalence ECO=$$revision || status=1; \
+	        $(MAKE) --no-print-directory views DESIGN=$$revision RESULTS=$(ECO_BUILD)/$$revision || status=1; \
+	    else \
+	        status=1; \
+	    fi; \
+	done; \
+	for revision in $(SIGNOFF_METAL); do \
+	    if $(MAKE) eco-metal ECO=$$revision; then \
+	        signoff run signoff/$$revision.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) || status=1; \
+	        $(MAKE) eco-checks ECO=$$revision ECO_BUILD=$(METAL_BUILD) || status=1; \
+	        $(MAKE) eco-metal-equivalence-$$revision || status=1; \
+	        $(MAKE) --no-print-directory views DESIGN=$$revision RESULTS=$(METAL_BUILD)/$$revision || status=1; \
 	    else \
 	        status=1; \
 	    fi; \
@@ -429,12 +444,16 @@ $(VIEWS)/$(DESIGN)_$(1).lib: $(VIEW_STAMP) $(PARASITICS_STAMP) $(VIEWS_WORK)/tim
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_liberty,$(corner))))
 
-# Every view of the base and of each ECO revision, one design after the other
+# Every view of the base and of each revision, one design after the other,
+# as make signoff builds them
 .PHONY: views-all
 views-all:
 	$(MAKE) --no-print-directory views
-	for revision in $(ECO_REVISIONS); do \
+	for revision in $(SIGNOFF_ECO); do \
 	    $(MAKE) --no-print-directory views DESIGN=$$revision RESULTS=$(ECO_BUILD)/$$revision || exit 1; \
+	done
+	for revision in $(SIGNOFF_METAL); do \
+	    $(MAKE) --no-print-directory views DESIGN=$$revision RESULTS=$(METAL_BUILD)/$$revision || exit 1; \
 	done
 
 $(VIEWS)/$(DESIGN)_pins.csv: $(VIEW_STAMP) flow/handoff_pins.py

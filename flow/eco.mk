@@ -35,7 +35,7 @@ ECO_LAYOUT_SETTINGS := $(ECO_SETTINGS) ECO_FILL_WINDOW ECO_LIMIT ECO_SIZE_SLEW E
 # takes a spare within ECO_REACH um of the box of the pins that it joins, and a
 # new net with a load further than ECO_BUFFER_LENGTH um from its driver gets a
 # spare buffer.
-ECO_METAL_REVISIONS := rmap_eta_flag
+ECO_METAL_REVISIONS := rmap_eta_flag rmap_layer_mask
 METAL_BUILD := $(ECO_BUILD)/metal
 ECO_METAL_LAYERS ?= met1-met4
 ECO_REACH ?= 150
@@ -163,6 +163,12 @@ $(ECO_BUILD)/%/final.gds: $(ECO_BUILD)/%/final.def flow/gds.py $(ECO_SRAM_LEF)
 # hints of its own synthesis
 eco-equivalence-%: $(ECO_BUILD)/%/final.v $(ECO_BUILD)/%/design.json
 	$(MAKE) equivalence EQ_NETLIST=$< EQ_DIR=$(ECO_BUILD)/$*/equivalence EQ_STAGES=$(ECO_BUILD)/$*/syn/stages \
+	    EQ_RTL="$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	    $(ECO_BUILD)/$*/design.json)"
+
+# Equivalence of a metal-only revision's routed netlist with its changed RTL
+eco-metal-equivalence-%: $(METAL_BUILD)/%/final.v $(ECO_BUILD)/%/design.json
+	$(MAKE) equivalence EQ_NETLIST=$< EQ_DIR=$(METAL_BUILD)/$*/equivalence EQ_STAGES=$(ECO_BUILD)/$*/syn/stages \
 	    EQ_RTL="$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	    $(ECO_BUILD)/$*/design.json)"
 
