@@ -112,20 +112,30 @@ $(METAL_BUILD)/%/patch_mapped.v: $(METAL_BUILD)/%/patch_logic.v $(METAL_BUILD)/%
 	    --out $(@D)/patch_mapped.sdc
 	$(call spare_map,$<,$@,$(SPARE_MAP_CELLS),$(@D)/patch_mapped.sdc)
 
+# Spare pins of the base that the router cannot enter with every base wire
+# held, which no revision may take
+$(METAL_BUILD)/spare_access.tsv: $(BASE)/final.def $(ECO_SRAM_LEF) flow/eco_spare_access.tcl flow/eco_hold.tcl \
+    flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIB_RUN)
+	mkdir -p $(@D)
+	RESULTS=$(@D) ECO_BASE=$(BASE) SRAM_LEF_RUN=$(ECO_SRAM_LEF) \
+	    $(call eco_layout_stage,spare_access,eco_spare_access,$(@D)) > $(@D)/spare_access.log 2>&1 \
+	    || { tail -20 $(@D)/spare_access.log; exit 1; }
+	grep -E "^spare_access: [0-9]+ spare pins" $(@D)/spare_access.log
+
 $(METAL_BUILD)/%/metal_patch.tcl: $(METAL_BUILD)/%/patch_mapped.v $(METAL_BUILD)/%/patch_ports.tsv $(ECO_BUILD)/%/patch.tcl \
-    $(METAL_BUILD)/%/patch_arrivals.tsv \
+    $(METAL_BUILD)/%/patch_arrivals.tsv $(METAL_BUILD)/spare_access.tsv \
     $(BASE)/final.def flow/eco_spares.py
 	python3 flow/eco_spares.py assign --patch $(ECO_BUILD)/$*/patch.tcl --mapped $< --ports $(@D)/patch_ports.tsv \
 	    --liberty $(SLOW_LIB) --def $(BASE)/final.def --lef $(LAYOUT_CELL_LEF) --reach $(ECO_REACH) \
 	    --buffer-length $(ECO_BUFFER_LENGTH) --arrivals $(@D)/patch_arrivals.tsv --period $(ECO_CLOCK_PERIOD) \
-	    --latency $(ECO_CLOCK_LATENCY) \
+	    --latency $(ECO_CLOCK_LATENCY) --shut-in $(METAL_BUILD)/spare_access.tsv \
 	    --out $@.new --report $(@D)/metal_patch.rpt || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 
 $(METAL_BUILD)/%/metal.stamp: FORCE $(BASE)/final.odb $(BASE)/final.def \
     $(METAL_BUILD)/%/metal_patch.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIB) $(FAST_LIB) $(SRAM_LIB_RUN) $(ECO_SRAM_LEF)
 	@$(call stamp,ECO_METAL_LAYERS LAYER_ADJUSTMENTS SIGNAL_LAYERS CLOCK_LAYERS,flow/eco_metal.tcl \
-	    flow/eco_metal_route.tcl flow/eco_splice.py flow/eco_metal_final.tcl flow/corners.tcl flow/routed_edits.tcl \
+	    flow/eco_metal_route.tcl flow/eco_hold.tcl flow/eco_splice.py flow/eco_metal_final.tcl flow/corners.tcl flow/routed_edits.tcl \
 	    $(RC_RULES_MAX) $(RC_RULES_MIN)) 'BASE=$(BASE)'
 
 $(METAL_BUILD)/%/final.odb: $(METAL_BUILD)/%/metal.stamp

@@ -29,38 +29,8 @@ foreach list {touched_nets.txt released_nets.txt} {
 }
 
 # Held nets
-# Marking a wire fixed does not keep the router off it, so every untouched
-# signal net becomes a special net with its own shapes, which the router treats
-# as obstacles.
-set held 0
-set shape [odb::dbShape]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set special [odb::dbSWire_create $net ROUTED]
-        set shapes [odb::dbWireShapeItr]
-        $shapes begin $wire
-        while {[$shapes next $shape]} {
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    error "eco_metal_route: [$net getName] has a generated via"
-                }
-                lassign [$shape getViaXY] x y
-                odb::dbSBox_create $special $via $x $y NONE
-            } else {
-                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                    [$shape xMax] [$shape yMax] NONE
-            }
-        }
-        odb::dbWire_destroy $wire
-    }
-    $net setSpecial
-    incr held
-}
+source flow/eco_hold.tcl
+set held [hold_nets $block $touched]
 puts "eco_metal_route: $held nets held, [dict size $touched] to route"
 
 # Routing of the touched nets on the layers that may change, timing-driven on

@@ -249,10 +249,17 @@ def assign(args):
         alias[patch_net(left)] = patch_net(right)
 
     # Free spares by kind
+    # A spare with a pin that the router cannot enter past the base's wiring
+    # is left out (--shut-in).
+    shut_in = {}
+    if args.shut_in:
+        for line in open(args.shut_in).readlines()[1:]:
+            instance, pin, master = line.rstrip("\n").split("\t")
+            shut_in.setdefault(instance, []).append(pin)
     free = defaultdict(list)
     for name, master in layout.masters.items():
         match = SPARE.match(name)
-        if match and match.group(3) != "tie":
+        if match and match.group(3) != "tie" and name not in shut_in:
             free[match.group(3)].append(name)
     spare_q = {}
     for name in free.get("sdfxtp", []):
@@ -575,6 +582,7 @@ def assign(args):
             distances = sorted(item[3] for item in report)
             handle.write(f"distance outside the box of the pins joined: median {distances[len(distances) // 2]:.0f} um, "
                          f"largest {distances[-1]:.0f} um, reach {args.reach:.0f} um\n")
+        handle.write(f"spares left out with a pin shut in by the base's wiring: {len(shut_in)}\n")
         handle.write(f"refinement: {moves} moves; repeaters: {repeaters}\n")
         handle.write(f"new nets {len(new_nets)}, base pins moved {len(patch.connects) - sum(1 for c in patch.connects if c[0] in patch.flops)}\n")
         for name, kind, spare, distance, point in report:
@@ -650,6 +658,8 @@ def main():
     second.add_argument("--critical-weight", type=float, default=5.0)
     second.add_argument("--buffer-length", type=float, default=250.0,
                         help="distance from a new net's driver to its farthest load above which a spare buffer drives it")
+    second.add_argument("--shut-in", help="spare pins that the router cannot enter with the base's wiring held, "
+                        "from eco_spare_access.tcl")
     second.add_argument("--out", required=True)
     second.add_argument("--report", required=True)
     args = parser.parse_args()
