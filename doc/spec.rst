@@ -814,7 +814,15 @@ The change is a scripted stage on the routed base database:
    places are then improved by moves and swaps that shorten the wires: for a
    net of the base the distance to its nearest pin, since the router joins a
    new pin to the nearest wire, and for a new net its half perimeter. A spare
-   must lie within 150 um of the box of the pins that it joins.
+   must lie within 150 um of the box of the pins that it joins. A spare is not
+   free if the router cannot enter one of its pins with the base's wiring
+   held. An unused spare's output has no net in the base, so the base's
+   router kept no way onto it and may have covered it with met1. A probe
+   session on the base finds these pins once per base: each spare gate's
+   output joins its first input on a net of its own, the tiles' tie nets are
+   released, every other net is held as in step 6, and the pins that the
+   router cannot enter are listed. On the release 1.2 base, 22 of the 2,112
+   spare outputs are shut in this way.
 4. A new net with a load more than 150 um from its driver gets the free spare
    buffer nearest to the driver, and further buffers up to 300 um apart
    towards its farthest load.
