@@ -348,15 +348,16 @@ An ``ETA_RANGE`` event and the clearing of a ``STATUS`` read
 A ``LAYER_MASK`` write and a crossing
    Let ``s`` be the ``ring_clk`` rising edge that sends the write (the edge
    after the one that samples byte 7), ``c0`` the last ``core_clk`` rising
-   edge at or before ``s``, ``c1`` the next one, and so on. A crossing whose
-   first beat is sampled at ``c4`` or later is processed with the new mask. One
-   sampled before ``c0`` is processed with the old mask. A crossing sampled
-   at ``c0`` to ``c3`` is processed with the old mask, with the new mask, or
+   edge at or before ``s``, ``c1`` the next one, ``c-1`` the one before
+   ``c0``, and so on. A crossing whose first beat is sampled at ``c3`` or later
+   is processed with the new mask. One sampled before ``c-1`` is processed with
+   the old mask. A crossing sampled at ``c-1`` to ``c2`` is processed with the
+   old mask, with the new mask, or
    with the old mask for its first beat's objects and the new mask for its
    second beat's; the order is free, but at most one crossing is processed
    with both values, and never with the new value before the old. Counted
    without clock delays, as a simulation of the RTL counts them, the crossing
-   sampled at ``c1`` is the mixed one, and the window allows about one core
+   sampled at ``c0`` is the mixed one, and the window allows about one core
    cycle either way for the clock insertion delay and a late synchronizer
    (finding E4). Every crossing whose first beat comes after the write's frame
    has left this chip marked done is processed with the new mask.

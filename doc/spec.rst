@@ -1144,8 +1144,14 @@ layer carry zeros in that layer's beat whatever lane an object took.
 The register and its write enable sit on the ungated ``core_clk`` leaf, not
 on the station's gated clock, so that a change in metal alone can make them
 from spare flip-flops (section Spare flip-flops). A write is performed at the
-edge at which the control station leaves its decision state, the same edge
-that writes ``CONTROL``.
+edge at which the control station takes the access from the bridge, one edge
+before a ``CONTROL`` write would be. The access then goes round the station
+chain as a read of 0x09, which no station owns, so it is never refused for
+``RUN``, the stations' write paths stay as they are, and its answer carries the
+mask, which the bridge does not put into a write frame. Written at the
+decision instead, the change reached the refusal logic and the enables of
+every station output register, and the patch from the two syntheses replaced
+66 cells of the control station (run r24).
 
 =====================================================  =====  ======================
 part                                                   flops  other cells
@@ -1191,9 +1197,9 @@ carries the masks of the objects of the beat that leaves it open. At the ports
 the request of a crossing registered at ``w - 5`` leaves at ``w + 2`` and
 ``w + 3``.
 
-Counted at the ports, the write is performed at the sixth ``core_clk`` rising
+Counted at the ports, the write is performed at the fifth ``core_clk`` rising
 edge after the ``ring_clk`` edge that sends it (the edge after the one that
-samples byte 7), one edge after the core takes the access. Clock insertion and
+samples byte 7), where the core takes the access. Clock insertion and
 a late synchronizer move that by about one core cycle either way (finding E4),
 so the interface document states the window with that margin. Every crossing
 whose first beat comes after the write's frame has left this chip marked done

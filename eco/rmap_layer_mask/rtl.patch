@@ -1,4 +1,4 @@
-RTL of rmap_layer_mask: LAYER_MASK beside CONTROL in the control station, and each lane's window valid cleared per layer
+RTL of rmap_layer_mask: LAYER_MASK beside CONTROL in the control station, written as the access is taken, and each lane's window valid cleared per layer
 diff -ruN a/rtl/rmap.sv b/rtl/rmap.sv
 --- a/rtl/rmap.sv
 +++ b/rtl/rmap.sv
@@ -49,17 +49,49 @@ diff -ruN a/rtl/rmap_control_station.sv b/rtl/rmap_control_station.sv
    logic        needs_stop;
    logic        deciding;
    logic        refuse;
-@@ -200,7 +202,8 @@
+@@ -200,6 +202,7 @@
  
    assign is_control  = access_address == ADDRESS_CONTROL;
    assign is_status   = access_address == ADDRESS_STATUS;
--  assign needs_stop  = access_write ? !is_control : access_address == ADDRESS_TABLE_DATA;
 +  assign is_layer_mask = access_address == ADDRESS_LAYER_MASK;
-+  assign needs_stop  = access_write ? !(is_control || is_layer_mask) : access_address == ADDRESS_TABLE_DATA;
+   assign needs_stop  = access_write ? !is_control : access_address == ADDRESS_TABLE_DATA;
    assign deciding    = state == STATE_DECIDE;
    assign refuse      = deciding && needs_stop && (control_run || !pipeline_drained);
-   assign status_read = deciding && !refuse && !access_write && is_status;
-@@ -277,6 +280,8 @@
+@@ -251,15 +254,32 @@
+   );
+ 
+   // Held request capture
++  // A LAYER_MASK write is performed as it is taken and then goes round the
++  // stations as a read of its address, so that it is never refused for RUN
++  // and leaves every station's write path as it is.
++  logic mask_write;
++
++  assign mask_write = ring_request_write && ring_request_address == ADDRESS_LAYER_MASK;
++
+   always_ff @(posedge station_clock) begin
+     if (take) begin
+-      access_write   <= ring_request_write;
++      access_write   <= ring_request_write && !mask_write;
+       access_address <= ring_request_address;
+       access_lane    <= ring_request_lane;
+       access_data    <= ring_request_data;
+     end
+   end
+ 
++  // Layer mask
++  // It sits on the ungated leaf with an enable, as a spare flip-flop does.
++  always_ff @(posedge core_clk) begin
++    if (core_reset) begin
++      layer_mask <= '0;
++    end else if (take && mask_write) begin
++      layer_mask <= ring_request_data[7:0];
++    end
++  end
++
+   // Sequencing
+   logic [31:0] control_value;
+   logic [31:0] launch_data;
+@@ -277,6 +297,8 @@
        launch_data = {30'd0, status};
      end else if (is_control) begin
        launch_data = control_value;
@@ -68,24 +100,6 @@ diff -ruN a/rtl/rmap_control_station.sv b/rtl/rmap_control_station.sv
      end else begin
        launch_data = '0;
      end
-@@ -333,6 +338,17 @@
-     end
-   end
- 
-+  // Layer mask
-+  // It sits on the ungated leaf with an enable, like a spare flip-flop, and is
-+  // written at the same edge as CONTROL.
-+  always_ff @(posedge core_clk) begin
-+    if (core_reset) begin
-+      layer_mask <= '0;
-+    end else if (deciding && !refuse && access_write && is_layer_mask) begin
-+      layer_mask <= access_data[7:0];
-+    end
-+  end
-+
-   // Launched access and returned data
-   always_ff @(posedge station_clock) begin
-     if (deciding && !refuse) begin
 diff -ruN a/rtl/rmap_lane.sv b/rtl/rmap_lane.sv
 --- a/rtl/rmap_lane.sv
 +++ b/rtl/rmap_lane.sv
