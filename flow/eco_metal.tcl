@@ -74,6 +74,27 @@ proc eco_use_spare {name pins role} {
     $inst setDoNotTouch 1
 }
 
+# A base cell that the patch no longer uses keeps its place and its inputs,
+# and its outputs leave their nets.
+set released 0
+proc eco_release_cell {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [regexp {^spare_} $name]} {
+        error "eco_metal: $name is no base cell"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                error "eco_metal: $name still drives [$net getName]"
+            }
+            touch $net
+            $iterm disconnect
+        }
+    }
+    incr ::released
+}
+
 source $::env(ECO_METAL_PATCH)
 
 # No cell is added, removed, resized or moved
@@ -114,7 +135,7 @@ dict for {name entry} $spares_used {
     dict incr kinds [lindex $entry 0]
 }
 puts "eco_metal: [dict size $spares_used] spares taken ([join [lmap {kind count} $kinds {list $kind $count}] {, }]),\
-      [dict size $touched] nets touched, no cell added, removed, resized or moved"
+      [dict size $touched] nets touched, $released base cells released, no cell added, removed, resized or moved"
 
 write_db $results/1_patch.odb
 write_def $results/1_patch.def

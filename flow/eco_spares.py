@@ -46,6 +46,7 @@ class Patch:
         self.cells = {}          # name: (master, {pin: net})
         self.new_nets = []
         self.connects = []       # (instance, pin, net) in order
+        self.removed = []        # base cells that the patch no longer uses
         for number, line in enumerate(open(path), 1):
             line = line.strip()
             if not line or line.startswith("#"):
@@ -60,6 +61,8 @@ class Patch:
                 self.cells[rest[0]] = (rest[1], dict(zip(pins[0::2], pins[1::2])))
             elif command == "eco_connect":
                 self.connects.append(tuple(rest))
+            elif command == "eco_remove_cell":
+                self.removed.append(rest[0])
             else:
                 sys.exit(f"eco_spares: {path}:{number}: no metal-only form for {command}")
 
@@ -369,8 +372,12 @@ def assign(args):
     for node in nodes:
         for pin, net in node["pins"].items():
             if net in layout.pins:
-                base_points.setdefault(net, [layout.places[instance] for instance, _ in layout.pins[net]
-                                             if instance in layout.places and not SPARE.match(instance)])
+                # Points on a 10 um grid are enough here, and they keep nets of
+                # thousands of pins (the resets) cheap to measure.
+                base_points.setdefault(net, sorted({(round(layout.places[instance][0], -1),
+                                                     round(layout.places[instance][1], -1))
+                                                    for instance, _ in layout.pins[net]
+                                                    if instance in layout.places and not SPARE.match(instance)}))
             else:
                 new_nets[net].append(node["name"])
     fixed_points = defaultdict(list)
@@ -438,7 +445,12 @@ def assign(args):
             current = taken[name]
             holders = {taken[other]: other for other in taken if by_name[other]["kind"] == kind and other != name}
             best = (1e-6, None)
-            for spare in free[kind] + list(holders):
+            here = layout.places[current]
+
+            def near(spare):
+                place = layout.places[spare]
+                return abs(place[0] - here[0]) + abs(place[1] - here[1]) <= args.refine_radius
+            for spare in [spare for spare in free[kind] + list(holders) if near(spare)]:
                 other = holders.get(spare)
                 group = [name] + ([other] if other else [])
                 before = cost_of(group)
@@ -506,6 +518,7 @@ def assign(args):
     repeaters = 0
     notes = []
     work = sorted(new_nets)
+    branch_buffers = defaultdict(set)
     while work:
         net = work.pop(0)
         members = [name for name in new_nets[net] if name in positions]
@@ -519,7 +532,8 @@ def assign(args):
 
         def far(point):
             return abs(point[0] - x) + abs(point[1] - y) > args.buffer_length
-        far_nodes = [name for name in members if name != driver and far(positions[name])]
+        far_nodes = [name for name in members if name != driver and far(positions[name])
+                     and name not in branch_buffers[net]]
         far_fixed = [(instance, pin) for instance, pin, other in connects
                      if other == net and instance not in patch.flops and instance in layout.places
                      and far(layout.places[instance])]
@@ -534,13 +548,13 @@ def assign(args):
             branch = side(farthest)
             far_nodes = [name for name in far_nodes if side(positions[name]) == branch]
             far_fixed = [(instance, pin) for instance, pin in far_fixed if side(layout.places[instance]) == branch]
-            if len(far_nodes) + len(far_fixed) < len(points):
-                work.append(net)
+            more = len(far_nodes) + len(far_fixed) < len(points)
             span = abs(farthest[0] - x) + abs(farthest[1] - y)
             share = min(1.0, 2 * args.buffer_length / span)
             aim = (x + share * (farthest[0] - x), y + share * (farthest[1] - y))
         else:
             aim = (x, y)
+            more = False
         choices = sorted((abs(layout.places[spare][0] - aim[0]) + abs(layout.places[spare][1] - aim[1]), spare)
                          for spare in free["buf"])
         if not choices or choices[0][0] > args.reach:
@@ -550,7 +564,7 @@ def assign(args):
         free["buf"].remove(spare)
         repeaters += 1
         name = f"repeater_{repeaters}"
-        driven = f"{net}_r"
+        driven = f"{net}_r" if f"{net}_r" not in new_nets else f"{net}_r{repeaters}"
         by_name[name] = {"name": name, "kind": "buf", "pins": {"A": net, "X": driven}, "outputs": {"X"},
                          "flop": False}
         nodes.append(by_name[name])
@@ -567,6 +581,9 @@ def assign(args):
         fixed_points[net] = [point for point in fixed_points[net] if point not in fixed_points[driven]]
         report.append((name, "buf", spare, 0.0, positions[name]))
         work.append(driven)
+        if more:
+            branch_buffers[net].add(name)
+            work.append(net)
     patch.connects = connects
 
     # The new flip-flops' outputs are the spares' own outputs, which already
@@ -604,6 +621,10 @@ def assign(args):
             if instance in patch.flops:
                 continue
             handle.write(f"eco_connect {braced(instance)} {pin} {braced(final(net))}\n")
+        # A cell that the patch removes stays in place in metal alone, with its
+        # outputs taken off their nets.
+        for name in patch.removed:
+            handle.write(f"eco_release_cell {braced(name)}\n")
 
     with open(args.report, "w") as handle:
         by_kind = defaultdict(int)
@@ -619,6 +640,7 @@ def assign(args):
                          f"largest {distances[-1]:.0f} um, reach {args.reach:.0f} um\n")
         handle.write(f"spares left out with a pin shut in by the base's wiring: {len(shut_in)}\n")
         handle.write(f"refinement: {moves} moves; repeaters: {repeaters}\n")
+        handle.write(f"base cells released from their outputs: {len(patch.removed)}\n")
         handle.write(f"new nets {len(new_nets)}, base pins moved {len(patch.connects) - sum(1 for c in patch.connects if c[0] in patch.flops)}\n")
         for name, kind, spare, distance, point in report:
             handle.write(f"  {kind:8s} {spare:26s} {distance:6.1f} um  for {name}\n")
@@ -691,6 +713,8 @@ def main():
     second.add_argument("--gate-delay", type=float, default=0.4)
     second.add_argument("--critical-window", type=float, default=2.0)
     second.add_argument("--critical-weight", type=float, default=5.0)
+    second.add_argument("--refine-radius", type=float, default=400.0,
+                        help="farthest move of one refinement step, um")
     second.add_argument("--buffer-length", type=float, default=250.0,
                         help="distance from a new net's driver to its farthest load above which a spare buffer drives it")
     second.add_argument("--shut-in", help="spare pins that the router cannot enter with the base's wiring held, "
