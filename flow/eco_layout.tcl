@@ -170,6 +170,34 @@ foreach object $held {
     $object setDoNotTouch 0
 }
 
+# Nets left without wires
+# A net whose wires a repair took off can miss the incremental global route,
+# and the router then leaves it open. Each such net is joined again to make
+# the global route see it, and routed.
+set unwired {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && ($wire eq "NULL" || [$wire getLength] == 0) && [$net getSigType] ni {POWER GROUND}
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unwired $net
+    }
+}
+if {[llength $unwired]} {
+    puts "eco: [llength $unwired] nets without wires are routed again: [join [lmap net $unwired {$net getName}] {, }]"
+    global_route -start_incremental
+    foreach net $unwired {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer met1 \
+        -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] end]
+}
+
 # Antennas on the new routes
 if {[check_antennas]} {
     begin_edits

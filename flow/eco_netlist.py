@@ -141,6 +141,7 @@ class Netlist:
         self.path = path
         self.library = library
         self.skip = re.compile(skip) if skip else None
+        self.skipped_nets = set()
         self.instances = {}
         self.ports = {}
         self._read(path, top)
@@ -306,6 +307,10 @@ class Netlist:
         self._expect(";")
         if pins and not (self.skip and self.skip.fullmatch(name)):
             self.instances[name] = (master, pins)
+        elif pins:
+            # A skipped cell carries no logic, but a net that reaches it (a
+            # spare flip-flop's scan input, say) is still in use.
+            self.skipped_nets.update(pins.values())
 
     # connectivity
 

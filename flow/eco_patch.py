@@ -1283,7 +1283,7 @@ class Patch:
             loads = [(name, pin) for name, pin in netlist.loads.get(net, [])
                      if name == "<port>" or (name in self.instances and netlist.kind(name) != "passive")]
             driver = netlist.drivers.get(net)
-            if loads or driver is None or driver[0] == "<port>" or net in clock:
+            if loads or driver is None or driver[0] == "<port>" or net in clock or net in self.routed.skipped_nets:
                 continue
             name = driver[0]
             if name not in self.instances or netlist.kind(name) != "logic":
@@ -1291,7 +1291,7 @@ class Patch:
             master, pins = self.instances[name]
             cell = netlist.library.cell(master)
             outputs = [other for pin, other in pins.items() if cell.direction(pin) == "output"]
-            if any(other in clock or [load for load in netlist.loads.get(other, []) if load[0] == "<port>"
+            if any(other in clock or other in self.routed.skipped_nets or [load for load in netlist.loads.get(other, []) if load[0] == "<port>"
                                       or (load[0] in self.instances and netlist.kind(load[0]) != "passive")]
                    for other in outputs):
                 continue
