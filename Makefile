@@ -276,8 +276,10 @@ ci-early: $(RESULTS)/5_3_dplace.odb
 # Sign-off
 # The base to GDS, its whole sign-off, the project's own checks, the
 # equivalence of its routed netlist and its hand-off views, then each revision
-# on the base's routed database, with the same: rmap_displaced and
-# rmap_eta_flag by ECO layout, and rmap_layer_mask in metal alone.
+# on the base's routed database, with the same, each by ECO layout.
+# rmap_layer_mask missed in metal alone (run r24), so it is made as an ECO
+# like the other two, and make eco-metal ECO=rmap_layer_mask gives that miss.
+# SIGNOFF_METAL names the revisions that make signoff makes in metal alone.
 # Everything runs, and the target fails if anything does. After a change that
 # moves the recorded figures, SIGNOFF_RECORD=--record writes them into
 # runs/signoff.csv instead of comparing.
@@ -285,8 +287,8 @@ ci-early: $(RESULTS)/5_3_dplace.odb
 # nothing may stay open.
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?= --release
-SIGNOFF_ECO := rmap_displaced rmap_eta_flag
-SIGNOFF_METAL := rmap_layer_mask
+SIGNOFF_ECO := rmap_displaced rmap_eta_flag rmap_layer_mask
+SIGNOFF_METAL :=
 
 signoff: $(RESULTS)/final.gds
 	status=0; \

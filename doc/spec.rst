@@ -877,7 +877,7 @@ in the base.
 
 An ECO may add or move at most 250 instances, with the clock tree frozen, so
 the changes are kept small and local. The first two are described here, and
-the layer mask, which is made in metal alone, in its own section below. They reuse the stations' write and read
+the layer mask, planned for metal alone, in its own section below. They reuse the stations' write and read
 paths, carry a 1-bit flag instead of a wider value, and put every new flop on a
 clock leaf that already serves its neighbours. The counts below are estimates
 taken from the logic, priced as in the base synthesis of the frozen RTL
@@ -1225,19 +1225,26 @@ since crossings processed with ``RUN`` = 1 and the mask still clear would
 carry the failed layer. With ``RUN`` at 0 every request is empty, so nothing
 leaks while the mask is restored (finding L6).
 
-Made in metal alone
-^^^^^^^^^^^^^^^^^^^
+Metal alone, and the ECO
+^^^^^^^^^^^^^^^^^^^^^^^^
 
-The revision is made on the routed base by the metal-only stage (section
-Metal-only method), with the base's cells, clock tree and base layers held.
-Its eight flip-flops are spare flip-flops of the tiles nearest the control
-station, which already sit on ungated ``core_clk`` leaves and in scan chains.
-The gates of edge 5 sit in the lanes, within about 100 um of a spare tile, and
-the eight mask wires get spare buffers on their way across the core. The
-counts above are estimates, and the stage's own count replaces them.
-A spare flip-flop is taken for the register only where its clock is an
-ungated ``core_clk`` leaf, because the spare flip-flops of the bins around the
-ring bridge sit on ``ring_clk`` (finding L3).
+The revision was planned for the metal-only stage (section Metal-only
+method), with the base's cells, clock tree and base layers held, its eight
+flip-flops on spare flip-flops of ungated ``core_clk`` leaves (the spare
+flip-flops of the bins around the ring bridge sit on ``ring_clk``, finding L3)
+and its gates and repeaters on spare cells. It misses there (run r24). The
+patch from the two syntheses builds the window valid of each layer and beat
+as a four-input gate, 63 of them, and each becomes three or four two-input
+spares, so the 100 gates of the patch take 207 spare cells. With the 149
+repeaters that a buffer every 300 um on every branch needs, that is 364 spare
+cells against the limit of 250, and the centre of the south band runs out of
+spare buffers. The miss stands in ``signoff/pending``.
+
+``rmap_layer_mask`` is therefore made as an ECO on the routed base, like the
+other two revisions: the same patch, its cells placed beside what they
+connect to, the new flip-flops on the clock leaves and scan chains nearest
+them, and repairs held to the change. It adds 108 cells of the patch and
+removes 23, and the sign-off counts its added and moved cells against the 250.
 
 Tests of the revisions
 ~~~~~~~~~~~~~~~~~~~~~~

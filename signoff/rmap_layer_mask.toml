@@ -3,16 +3,15 @@ design = "build/eco/rmap_layer_mask/design.json"
 
 [files]
 synth = "build/eco/rmap_layer_mask/synth.v"
-def = "build/eco/metal/rmap_layer_mask/final.def"
-gds = "build/eco/metal/rmap_layer_mask/final.gds"
+def = "build/eco/rmap_layer_mask/final.def"
+gds = "build/eco/rmap_layer_mask/final.gds"
 
-# made in metal alone on the routed base with spare cells: every cell, spare and
-# fill cell keeps its master and place, and via4 and met5 keep every shape; li1
-# is not held, because each new pin via (mcon) has an li1 pad on its cell's pin
+# made on the routed base, whose ports, clock tree, pins and outline stay
 [frozen]
 start = "build/rmap/final.def"
-keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "base_layers", "placement"]
-layers = ["via4", "met5"]
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["*layer_mask*"]
+reason = "the revision's new registers (LAYER_MASK) are new sinks on existing ungated leaves of the frozen core_clk tree; no tree cell, place or other sink may change"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
@@ -122,8 +121,7 @@ reason = "the scan chains are stitched after placement; functional mode holds bo
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 
-# the requirements' bound on an ECO: at most 250 instances added or moved,
-# none in metal alone
+# the requirements' bound on an ECO: at most 250 instances added or moved
 [[goal]]
 figure = "eco_instances"
 value = "cells_added + cells_moved"
