@@ -13,6 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Spread of the registers and SRAM pins of each clock at the slow corner
 proc report_spread {label} {
+    set spreads {}
     foreach clock {core_clk ring_clk} {
         set values {}
         foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
@@ -25,7 +26,9 @@ proc report_spread {label} {
         puts [format "%s: %s at slow, %d pins from %.3f to %.3f ns, spread %.3f ns" $label $clock \
                   [llength $values] [lindex $values 0] [lindex $values end] \
                   [expr {[lindex $values end] - [lindex $values 0]}]]
+        dict set spreads $clock [expr {[lindex $values end] - [lindex $values 0]}]
     }
+    return $spreads
 }
 
 # The delay cells in front of a leaf's driver, nearest first
@@ -66,9 +69,18 @@ set delay_cells [dict keys $::env(CLOCK_DELAY_CELLS)]
 set sizes [list $::env(CLOCK_BALANCE_DELAY_SIZES) $::env(CLOCK_BALANCE_GATE_SIZES) $::env(CLOCK_BALANCE_BUFFER_SIZES)]
 set added 0
 set measured {}
+# A round's edits also move the latest leaves, so the rounds stop once the
+# last one gained less than CLOCK_BALANCE_MIN_GAIN on the core_clk spread:
+# further rounds chased the latest leaf upwards and widened the spread again.
+set previous inf
 for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     extract_corners 9_balance
-    report_spread "balance round $round"
+    set spread [dict get [report_spread "balance round $round"] core_clk]
+    if {$previous - $spread < $::env(CLOCK_BALANCE_MIN_GAIN)} {
+        puts [format "balance round %d: the last round gained %.3f ns, so the rounds stop" $round [expr {$previous - $spread}]]
+        break
+    }
+    set previous $spread
 
     # Delay of each kind of delay cell, as placed and routed
     set measured {}

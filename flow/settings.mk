@@ -139,6 +139,7 @@ FILL_CELLS ?= sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__f
 # specification's 0.30 ns to them. A leaf tuned by size may use these cells.
 CLOCK_BALANCE_WINDOW ?= 0.08
 CLOCK_BALANCE_ROUNDS ?= 6
+CLOCK_BALANCE_MIN_GAIN ?= 0.01
 CLOCK_BALANCE_DELAY_SIZES ?= sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 \
     sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 \
     sky130_fd_sc_hd__clkdlybuf4s50_1
