@@ -69,18 +69,18 @@ set delay_cells [dict keys $::env(CLOCK_DELAY_CELLS)]
 set sizes [list $::env(CLOCK_BALANCE_DELAY_SIZES) $::env(CLOCK_BALANCE_GATE_SIZES) $::env(CLOCK_BALANCE_BUFFER_SIZES)]
 set added 0
 set measured {}
-# A round's edits also move the latest leaves, so the rounds stop once the
-# last one gained less than CLOCK_BALANCE_MIN_GAIN on the core_clk spread:
-# further rounds chased the latest leaf upwards and widened the spread again.
-set previous inf
+# A round's edits also move the latest leaves, by a few hundredths of a
+# nanosecond either way, so the rounds stop as soon as the core_clk spread is
+# within CLOCK_BALANCE_TARGET: further rounds chased the latest leaf upwards
+# and widened the spread again.
 for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     extract_corners 9_balance
     set spread [dict get [report_spread "balance round $round"] core_clk]
-    if {$previous - $spread < $::env(CLOCK_BALANCE_MIN_GAIN)} {
-        puts [format "balance round %d: the last round gained %.3f ns, so the rounds stop" $round [expr {$previous - $spread}]]
+    if {$spread <= $::env(CLOCK_BALANCE_TARGET)} {
+        puts [format "balance round %d: spread %.3f ns within %.3f ns, so the rounds stop" $round $spread \
+                  $::env(CLOCK_BALANCE_TARGET)]
         break
     }
-    set previous $spread
 
     # Delay of each kind of delay cell, as placed and routed
     set measured {}

@@ -51,6 +51,61 @@ foreach net $roots {
     }
 }
 puts "clock_tree: $mended clock nets given a buffer"
+
+# Far ring_clk sinks
+# The builder can leave a few ring bridge registers that lie hundreds of
+# micrometres apart on one leaf, whose routed wire then breaks the clock slew
+# limit. Such a register moves to the ring_clk leaf whose driver is nearest,
+# where that is under half as far. The ring_clk leaves are all ungated, so any
+# of them may take it.
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set ring_leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_*_ring_clk [$inst getName]]} {
+        dict set ring_leaves [$inst getName] [list [[$inst findITerm X] getNet] {*}[centre_of $inst]]
+    }
+}
+set far_limit [expr {$::env(CLOCK_SINK_REACH) * [$block getDbUnitsPerMicron]}]
+set moved 0
+dict for {name leaf} $ring_leaves {
+    lassign $leaf net x y
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [centre_of [$iterm getInst]] sink_x sink_y
+        set own [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$own <= $far_limit} {
+            continue
+        }
+        set best $net
+        set best_distance $own
+        dict for {other entry} $ring_leaves {
+            lassign $entry other_net other_x other_y
+            set distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+            if {$distance < $best_distance} {
+                set best $other_net
+                set best_distance $distance
+            }
+        }
+        if {$best ne $net && $best_distance < $own / 2} {
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+        }
+    }
+}
+dict for {name leaf} $ring_leaves {
+    set net [lindex $leaf 0]
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [$block findInst $name]
+        odb::dbNet_destroy $net
+    }
+}
+puts "clock_tree: $moved far ring_clk registers moved to a nearer leaf"
 detailed_placement
 
 # Leaf balance at the slow corner, on the arrivals that the tree gives

@@ -95,6 +95,9 @@ CTS_SINK_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 # at tt. A limit of 0.2 ns gave 106 ps at tt for 3 mW more than 0.25 ns, which
 # gave 127 ps (run r20).
 CTS_SINK_SLEW ?= 0.25
+# A ring_clk register further than this from its leaf's driver, in um, moves
+# to a nearer leaf (flow/clock_tree.tcl).
+CLOCK_SINK_REACH ?= 150
 CTS_MAX_SKEW ?= 0.25
 
 # Clock structure
@@ -139,7 +142,10 @@ FILL_CELLS ?= sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__f
 # specification's 0.30 ns to them. A leaf tuned by size may use these cells.
 CLOCK_BALANCE_WINDOW ?= 0.08
 CLOCK_BALANCE_ROUNDS ?= 6
-CLOCK_BALANCE_MIN_GAIN ?= 0.01
+# The rounds stop once the core_clk spread at the slow corner is within
+# CLOCK_BALANCE_TARGET, which leaves the own skew check, whose timer reads a
+# few picoseconds more, a margin under the specification's 0.30 ns.
+CLOCK_BALANCE_TARGET ?= 0.27
 CLOCK_BALANCE_DELAY_SIZES ?= sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 \
     sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 \
     sky130_fd_sc_hd__clkdlybuf4s50_1
