@@ -1043,6 +1043,36 @@ def eta_flag_probes():
     return [single, inside, outside]
 
 
+# rmap_layer_mask
+
+def layer_mask_objects():
+    """Single accepted objects on the tables and configuration of the base's directed runs.
+
+    The layer mask changes no arithmetic of the model. The testbench builds its
+    crossings from these objects, so it knows the mask of each beat, and clears
+    the masked layers itself.
+    """
+    tables, config, _ = traffic_parts()
+    chip = config.chip
+    case = Case("layer_mask_objects", 900, chip=chip)
+    eta_indices = list(range(8, 20)) + [0, 127]
+    curvatures = list(range(-12, 13))
+    traffic = Traffic(case, eta_indices, curvatures, reject_rate=0.0)
+    for lane in range(LANES):
+        for _ in range(16):
+            # objects that reach at least six layers, so that a masked layer shows
+            while True:
+                word = traffic.object(lane)
+                mask = chip.object_mask(lane, word)
+                if sum(1 for layer in range(LAYERS) if mask >> (64 * layer) & ((1 << 64) - 1)) >= 6:
+                    break
+            beats = [[None] * LANES, [None] * LANES]
+            beats[0][lane] = word
+            case.crossing(beats)
+    case.end()
+    return [case]
+
+
 BASE_BUILDERS = [workload, corners, sparse, registers, functools.partial(random_case, 1),
                  functools.partial(random_case, 2), traffic_parts]
 REVISION_BUILDERS = {
@@ -1067,7 +1097,7 @@ def revision_cases(revision, base_texts, command):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--revision", choices=["all"] + list(REVISIONS), default="all",
+    parser.add_argument("--revision", choices=["all"] + list(REVISIONS) + ["layer_mask"], default="all",
                         help="the base, one revision, or all (default)")
     arguments = parser.parse_args()
     self_test()
@@ -1079,6 +1109,8 @@ def main():
     for revision in REVISIONS[1:]:
         if arguments.revision in ("all", revision):
             written += revision_cases(revision, base_texts, command)
+    if arguments.revision in ("all", "layer_mask"):
+        written += layer_mask_objects()
     for case in written:
         print(case.save(arguments.out, command))
 
