@@ -1248,7 +1248,12 @@ on each revision, with two changes that the revisions make necessary: the
 base ``registers`` run writes every address, ``DV_CONTROL`` among them, and
 reads back its fields in ``rmap_displaced``, and the base runs expect
 ``ETA_RANGE`` in ``rmap_eta_flag`` wherever their traffic holds objects
-outside the table, since the bit has no enable.
+outside the table, since the bit has no enable. In ``rmap_layer_mask`` the
+``registers`` run reads back bits [7:0] of what it wrote to 0x09. The layer
+mask changes no arithmetic of the model, so the bench clears the masked layers
+from the model's masks itself, as it empties them while ``RUN`` is 0. Its
+crossings are built from the single objects of ``layer_mask_objects``, so that
+the mask of each beat is known for a crossing that mixes the two values.
 
 =======================  ==========================================================
 run                      what it checks in ``rmap_displaced``
@@ -1301,4 +1306,36 @@ run                      what it checks in ``rmap_eta_flag``
                          setting it, a frame right after it)
 base runs                all twelve, with the expected ``STATUS`` extended by
                          bit 2 from the objects sent, since the bit has no enable
+=======================  ==========================================================
+
+=======================  ==========================================================
+run                      what it checks in ``rmap_layer_mask``
+=======================  ==========================================================
+``layer_single``         each layer masked alone under traffic, in a random order,
+                         the example 0x24 and other patterns, then every layer
+                         masked with 64 back-to-back crossings (both beats sent
+                         with zero data, one request every 2 cycles, latency 8)
+``layer_change``         32 writes while ``RUN`` is 1 and crossings flow, each
+                         done, with ``STATUS`` and ``CONTROL`` unchanged, and
+                         every crossing sampled at ``c-1`` to ``c2`` judged old,
+                         mixed or new in the order of the interface document,
+                         later ones new, and every one after the frame has left
+                         new
+``layer_registers``      reset value, unused bits, every lane field, writes to
+                         0x08, 0x0A, 0x49 and 0x89 that leave it, ``CONTROL``
+                         apart from it, writes and reads while ``RUN`` is 1 done
+                         without ``STATUS.REFUSED``, also beside refused writes
+``layer_core_reset``     with the mask set, a core reset alone in mid-traffic,
+                         a read (0) or a write of ``LAYER_MASK`` in the first
+                         frame after it, crossings unmasked once ``RUN`` is set
+                         without a new mask, and masked from the first crossing
+                         with ``RUN`` = 1 when the mask is written first (L6)
+``layer_ring_reset``     with the mask set, a ring reset alone in mid-traffic
+                         (crossings stay masked, a read or a write in the first
+                         frame after it) and a write cut by a ring reset after
+                         core edge 1 to 5 of its send (not performed up to edge
+                         2, performed from edge 3, requests as read back) (L4)
+base runs                all twelve with ``LAYER_MASK`` at 0, the workload's
+                         figures unchanged, and the ``registers`` run reading
+                         back 0x09
 =======================  ==========================================================
