@@ -1182,14 +1182,14 @@ write is performed. The ring selects of a crossing whose first beat is
 registered at edge ``n`` take the mask of the first beat at ``n + 5`` and of
 the second beat at ``n + 6``, so the crossing is processed:
 
-==================  ========================================================
-first beat at       mask used
-==================  ========================================================
-``w - 6`` or before the old mask for both beats
-``w - 5``           the old mask for the first beat's objects and the new
-                    mask for the second beat's
-``w - 4`` or later  the new mask for both beats
-==================  ========================================================
+=====================  ========================================================
+first beat at          mask used
+=====================  ========================================================
+``w - 6`` or before    the old mask for both beats
+``w - 5``              the old mask for the first beat's objects and the new
+                       mask for the second beat's
+``w - 4`` or later     the new mask for both beats
+=====================  ========================================================
 
 So at most one crossing mixes the two values, and never the new value before
 the old. In that crossing, a layer that only one of the two values masks
