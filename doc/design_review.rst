@@ -20,7 +20,7 @@ routed base and the two revisions of release 1.0 (run r11, commit b7127c2).
 The rows G1 to G4 are findings of a review of release 1.1. The rows Q1 to Q11
 come from a review of the specification's section Power by a reviewer with no
 part in it, made before the RTL of release 1.2 changed, with the figures of
-run r18 and of the first trials of run r19. The rows L1 to L6 come from a review of the
+run r18 and of the first trials of run r19. The rows H1 to H3 are findings of a review of release 1.2. The rows L1 to L6 come from a review of the
 specification's section Layer mask and the interface's rows for it, by a
 reviewer who had no part in them and was given only the requirements, the
 change request and those sections, made before the RTL patch of
@@ -637,3 +637,26 @@ are kept in its working notes, not here.
      - The specification and the interface say that the mask is written
        again before ``RUN`` is set, while every request is empty.
      - the revision's core reset run, which restores the mask in that order
+   * - H1
+     - Release 1.2 derived the die from its own cell area, so the clock gates
+       moved the outline from 3304.80 x 1321.92 um to 3298.0 x 1319.2 um and
+       every pin by a few micrometres, after releases 1.0 and 1.1 had given
+       the chip its footprint, while the documents still gave the old die.
+     - serious
+     - The die and every pin come from ``doc/footprint.csv``, written from
+       release 1.1's layout rebuilt from its tag, and the floorplan check
+       holds the placed design to it.
+     - run r23, ``make check-floorplan`` and ``make check-floorplan-bad``
+   * - H2
+     - Release 1.2 built and read back the base's views alone; the revisions'
+       views were not made.
+     - minor
+     - ``make signoff`` builds and reads back the views of every design that
+       it signs off.
+     - run r26
+   * - H3
+     - The integration notes mixed figures of runs r07, r12 and r20.
+     - minor
+     - The notes give one current set for every design from one run, and
+       earlier figures stay in their run records.
+     - run r26

@@ -361,8 +361,17 @@ Floorplan
 ---------
 
 The die is a 5:2 rectangle with its long edges north and south, and the core
-lies inside it with an equal margin on every side. The core area is set so that
-the synthesized standard-cell area plus the SRAM area is 44% of it.
+lies inside it with an equal margin on every side. The outline was first found
+from the frozen RTL's synthesis, with the core area set so that the
+synthesized standard-cell area plus the SRAM area is 44% of it (table below).
+Releases 1.0 and 1.1 gave the chip that footprint, so it is now a stated
+value: the die and every signal and supply pin, with its layer, size and
+place, stand in the footprint table ``doc/footprint.csv``, which
+``flow/footprint.py`` wrote from the routed layout of release 1.1 rebuilt from
+its tag (run r23). The floorplan takes the die from the table and the pin
+stage places every pin where it says, and the floorplan check holds the placed
+design to it. The netlist of release 1.3 fills 43.88% of that core at the
+floorplan (run r23), within the check's half a point of 44%.
 
 The core is cut into ``LANES`` vertical slices, lane 0 in the west. In each
 slice the curvature SRAM sits near the north edge and the eta SRAM below it,
@@ -383,7 +392,9 @@ one data file and shown here:
    :header-rows: 1
 
 The north edge carries the clocks, the resets, the ring ports at the centre and
-the scan ports near their chains.
+the scan ports near their chains. The scan ports keep the places of the
+footprint, over the chains of release 1.1, and the chains of a later netlist
+are stitched to them.
 
 Main sizes and margins
 ----------------------
@@ -397,7 +408,7 @@ standard-cell area       synthesis at ``LANES`` = 4                           0.
 SRAM area                8 x 479.78 um x 397.5 um                              1.5257 mm2
 core area                (0.3276 + 1.5257) mm2 / 0.44                         4.219 mm2
 core                     inside the die with a margin of about 16.3 um         3272.4 x 1289.3 um
-die                      5:2                                                  3304.80 x 1321.92 um
+die                      5:2, the footprint from release 1.1 on               3304.80 x 1321.92 um
 ring forwarding          D                                                    16 ring cycles
 frame spacing, one chip  previous frame start to next frame start            32 ring cycles
 chain latency            48 x D                                               768 ring cycles

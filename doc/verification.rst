@@ -157,8 +157,20 @@ against a limit of 0.01 ns in ``make checks-bad``.
 Known weaknesses
 ----------------
 
+* The sign-off's mutant draw for ``rmap_layer_mask`` picked none of the
+  revision's own lines. Nine deliberately wrong copies of its RTL (the mask on
+  the other beat's layers, not cleared by a core reset, cleared by a ring
+  reset, taking the new value late in the second beat, the write refused while
+  ``RUN`` is 1, only the low address bits decoded, a read-back bit lost, a read
+  that writes, one lane ignoring one bit) were each failed by one of its runs,
+  by hand and outside the repository. A mask that takes effect one core edge
+  early or late, inside the interface's free window, cannot be told apart at
+  the ports, so no run can fail it; the bench prints where the mixed crossing
+  fell (``c0`` on the RTL).
+
 * In run r20 two mutants survive the sign-off mutant check: survivor 12, a
-  station clock gate's test pin stuck at 1, in all three designs, which the
+  station clock gate's test pin stuck at 1, in all three designs (and in
+  ``rmap_layer_mask`` since release 1.3), which the
   clock gate check catches, and survivor 15, the reset term of a lane's reach
   gate inverted, in the base and ``rmap_eta_flag``, which the config gate
   proof catches (above). Neither changes a
@@ -222,6 +234,16 @@ base run                          ``rmap_displaced``         ``rmap_eta_flag``
 ``+test=ring_reset +seed=18``     ``displaced_resets``       ``eta_resets``
 ``+test=run_change +seed=9``                                 ``eta_status``
 ================================  =========================  ==================
+
+``rmap_layer_mask`` chains its runs the same way: ``layer_single`` after
+``random`` with seed 1 and after ``sparse``, ``layer_change`` after ``random``
+with seed 2 and after ``run_change``, ``layer_registers`` after
+``registers``, ``layer_core_reset`` after ``core_reset`` with seed 7 and
+``layer_ring_reset`` after ``ring_reset`` with seed 18. Its bench clears the
+masked layers from the model's masks itself, as it applies ``RUN``, and plays
+the model case ``layer_mask_objects.hex`` of single objects, so that each
+beat's mask is known. Its base ``registers`` run reads back bits 7 to 0 of
+0x09 through the revision's hook.
 
 The workload, ``core_reset`` with seed 17 and ``ring_reset`` with seed 8 run
 alone, and the workload still prints its figures. What each revision run

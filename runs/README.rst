@@ -257,3 +257,33 @@ routing 370.
      - 0
      - as r20
      - not recorded
+   * - `r23 <r23_footprint.rst>`_
+     - c50ed22
+     - release 1.1 rebuilt from its tag (final.def byte for byte r12's) for the footprint table, and the base placed in that footprint at 43.88%; trial sign-off of slack, electrical, power and size
+     - +0.410
+     - 0
+     - +0.102 (ff)
+     - 169 (global route before detailed routing)
+     - not judged
+     - 38,148 and 2,376 spares by the own check
+     - not recorded
+   * - `r24 <r24_layer_mask_metal.rst>`_
+     - c3321b7
+     - ``rmap_layer_mask`` in metal alone, three RTL forms: the best takes 364 spare cells against 250, no layout; then made as an ECO (146 added or moved on the r23 base)
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not routed
+     - no cell added in metal alone
+     - as r23
+   * - `r25 <r25_metal_eta_flag.rst>`_
+     - 6b167d0
+     - ``rmap_eta_flag`` in metal alone on the release 1.3 base with ``make signoff-metal``: 66 spares, routed, SIGNOFF FAIL (record; slack, electrical and goals open)
+     - -0.292
+     - -0.292
+     - +0.097
+     - as r26
+     - 0
+     - as r26, no cell added
+     - as r26
