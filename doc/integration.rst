@@ -10,20 +10,14 @@ what it needs to place, power, clock and time the block, and how to build the
 views. What the ports do, cycle by cycle, is in the Tatoosh-RMAP interface
 document, and how the block works is in the Tatoosh-RMAP specification.
 
-Unless a figure says otherwise, it comes from run r07 (``make signoff`` on a
-clean checkout of commit b9cfb41, SIGNOFF PASS) and from ``make views`` on that
-layout. The base is signed off, and its routed database is the one on which
-both revisions are made. Both revisions are signed off on it too (runs r10
-and r09), and neither of them changes a pin, a clock port or the outline.
-Release 1.0 (commit b7127c2, run r11) rebuilt all three layouts byte for byte
-from a clean checkout and signed them off again, so these figures are the
-release's.
-
-Release 1.1 lays the base out again from the same RTL with 132 tiles of spare
-cells (section Spare cells below, run r12). Its pins, supply pins, outline,
-port budgets and SRAM places are those of release 1.0, so the pin tables
-below still hold. The figures that the spares move are given with the run
-that measured them.
+The block's footprint is fixed: the die and every signal and supply pin,
+with its layer, size and place, stand in ``doc/footprint.csv``, which is
+generated from the routed layout of release 1.1 and holds for every later
+release and revision (specification, section Floorplan). Every other figure
+in this note comes from run r26, one clean ``make signoff`` of commit
+eb48e1e, which built the base and its three revisions, signed each off and
+built and read back the views of all four. Earlier releases' figures stay in
+their run records under ``runs/``.
 
 Pins
 ----
@@ -36,11 +30,12 @@ views. They are spread evenly from 39.79 um to 3264.85 um, at a pitch of
 and ring ports sit at its centre, and each scan port sits near its own chain.
 The west and east edges carry only the supply pins.
 
-The tables below are taken from ``rmap_pins.csv``, which ``make views`` writes
-from the routed DEF with ``flow/handoff_pins.py``. Positions are the pin
-centres along the edge, from the die's west side.
+The tables below give the footprint's places, which ``rmap_pins.csv`` of
+every design's views repeats (``make views`` writes it from the routed DEF
+with ``flow/handoff_pins.py``). Positions are the pin centres along the edge,
+from the die's west side.
 
-.. table:: South edge, west to east (r07)
+.. table:: South edge, west to east (footprint)
 
    =====  ===================================  ====  ==================
    order  pins                                 pins  x (um)
@@ -60,7 +55,7 @@ The objects enter at the middle of the edge, where they are nearest all four
 lanes, and the request bits of layers 0 and 1 (or 4 and 5) leave in the west
 third, those of layers 2 and 3 (or 6 and 7) in the east third.
 
-.. table:: North edge, centre group, west to east (r07)
+.. table:: North edge, centre group, west to east (footprint)
 
    ================================================================  ==================
    pins                                                              x (um)
@@ -88,7 +83,7 @@ The supply pins are the ends of the met5 straps, 3.2 um by 3.2 um, at both
 edges (x from 0 to 3.2 um and from 3301.6 to 3304.8 um). The chip's met5
 grid joins the block there, in line with the straps.
 
-.. table:: Supply pins on each of the west and east edges (r07)
+.. table:: Supply pins on each of the west and east edges (footprint)
 
    =======  ====  ================================  ==========
    net      pins  centres (y, um)                   layer
@@ -98,24 +93,32 @@ grid joins the block there, in line with the straps.
    =======  ====  ================================  ==========
 
 The drop limit of 3% of 1.8 V per rail is shared between the block and the
-chip, because their drops add. The block's static drop in r07 is 0.54% on
-``VDD`` (9.70 mV) and 0.51% on ``VSS`` (9.15 mV), with the 112 mW of the
-sustained workload at tt_025C_1v80, which includes 5 mW charged to each SRAM,
-and every supply pin held at the same ideal potential. These figures are
-estimates, because the SRAMs' power comes only from their typical model and
-that charge. We keep 1% (18 mV) per rail for the block, about twice the r07
-figure, to cover the two revisions and a busier workload. The chip may
-therefore count on 2% (36 mV) per rail from its own supply to the block's
-pins. The base of release 1.2 draws 109.7 mW in the same workload, with a
-drop of 0.50% on ``VDD`` (r20). Since the block's figure assumes equal potential at all 126 pins, any
-spread between the pins along an edge counts in the chip's share.
+chip, because their drops add. We keep 1% (18 mV) per rail for the block, so
+the chip may count on 2% (36 mV) per rail from its own supply to the block's
+pins. The block's static drop and power in the sustained workload at
+tt_025C_1v80 (run r26), with 5 mW charged to each SRAM and every supply pin
+held at the same ideal potential, are:
+
+========================  ==============  ==========================
+design                    power at tt     static drop, ``VDD``
+========================  ==============  ==========================
+base                      109.82 mW       0.50% (9.01 mV)
+``rmap_displaced``        112.32 mW       0.52% (9.28 mV)
+``rmap_eta_flag``         109.89 mW       0.50% (9.02 mV)
+``rmap_layer_mask``       110.66 mW       0.50% (9.07 mV)
+========================  ==============  ==========================
+
+These figures are estimates, because the SRAMs' power comes only from their
+typical model and that charge. Since the block's figure assumes equal
+potential at all 126 pins, any spread between the pins along an edge counts
+in the chip's share.
 
 Fill and density
 ----------------
 
 Every free site of the block's rows holds a filler cell (sky130_fd_sc_hd__fill_1
-to fill_8, 285,228 of them in r11), and a tap cell stands every 14 um in each
-row (34,980). The block holds no decap cells and no metal fill: met1 to met5
+to fill_8, 285,531 of them in the base of r26), and a tap cell stands every
+14 um in each row (34,980). The block holds no decap cells and no metal fill: met1 to met5
 carry only the power grid, the signal wires and the SRAMs' own shapes.
 
 Sign-off's DRC runs the kit's rules without the density rules, and its report
@@ -135,53 +138,42 @@ Clocks
 ------
 
 Both clocks enter on the north edge and are asynchronous to each other.
-``core_clk`` has a period of 12.475 ns and drives about 7,600 registers and
+``core_clk`` has a period of 12.475 ns and drives about 7,800 registers and
 the SRAM clock pins, most of them behind clock gates. ``ring_clk`` has a period
-of 50 ns and drives only the ring bridge, 287 registers. Each has a routed
+of 50 ns and drives only the ring bridge, 290 registers. Each has a routed
 tree of its own inside the block, which starts at the pin.
 
 For balancing at the chip level, the insertion delay from each clock pin to
-the registers and SRAM clock pins is given below, with an ideal edge at the
-pin. The figures are the earliest and the latest arrival that
-``report_clock_latency`` gives on sign-off's extraction at each corner. The
-timing views hold the same delays as their clock tree paths, where they also
-grow with the slew at the pin.
+the registers and SRAM clock pins of the base is given below, with an ideal
+edge at the pin. The figures are the earliest and the latest arrival that
+``report_clock_latency`` gives on sign-off's extraction at each corner, with
+the 5% derates of the constraints, as ``make views`` writes them. The timing views hold the same delays as their
+clock tree paths, where they also grow with the slew at the pin.
 
-.. table:: Clock insertion delay from the pin, in ns (r07, ``make views``)
+.. table:: Clock insertion delay of the base from the pin, in ns (r26, ``make views``)
 
-   =============  =================  =================  ======================
-   corner         ``core_clk``       ``ring_clk``       ``core_clk`` with the
-                                                        5% derates
-   =============  =================  =================  ======================
-   ss_100C_1v60   4.083 to 4.333     1.512 to 1.575     3.879 to 4.549
-   tt_025C_1v80   2.296 to 2.424     0.858 to 0.897     2.182 to 2.546
-   ff_n40C_1v95   1.527 to 1.620     0.577 to 0.605     1.451 to 1.701
-   =============  =================  =================  ======================
+   =============  =================  =================
+   corner         ``core_clk``       ``ring_clk``
+   =============  =================  =================
+   ss_100C_1v60   3.960 to 4.635     1.400 to 1.600
+   tt_025C_1v80   2.200 to 2.634     0.788 to 0.906
+   ff_n40C_1v95   1.459 to 1.760     0.529 to 0.612
+   =============  =================  =================
 
-The latest ``core_clk`` arrival is a register of the lane 0 station at the
-slow and typical corners, and a request output register at the fast corner. At
-the slow corner the spread is 0.25 ns here, counted over every register and
-SRAM clock pin. The project's own skew check, which measures it in its own
-way, reads 0.243 ns at the slow corner and 0.093 ns at the fast corner, within
-the specification's 0.30 ns. Its insertion delays, 4.435 ns and 1.655 ns
-against the specification's 5.0 ns, lie above the table because that check
-drives the clock pin with a sky130_fd_sc_hd__buf_2 instead of an ideal edge.
+The project's own skew check measures each design in its own way, with a
+sky130_fd_sc_hd__buf_2 driving the clock pin, against the specification's
+0.30 ns of skew and 5.0 ns of insertion:
+
+============================  ==================  ==================  ==================  ==================
+figure                        base                ``rmap_displaced``  ``rmap_eta_flag``   ``rmap_layer_mask``
+============================  ==================  ==================  ==================  ==================
+core_clk insertion, ss / ff   4.518 / 1.712 ns    4.518 / 1.707 ns    4.518 / 1.712 ns    4.521 / 1.712 ns
+core_clk skew, ss / ff        0.242 / 0.141 ns    0.241 / 0.137 ns    0.231 / 0.138 ns    0.236 / 0.139 ns
+clock slew at tt              124 ps              124 ps              124 ps              124 ps
+============================  ==================  ==================  ==================  ==================
+
 The tree itself is described in the Tatoosh-RMAP specification, section Clock
 structure.
-
-In the base with spares (r12) the tree also clocks the 132 spare flip-flops,
-128 of them on the ungated ``core_clk`` leaves and 4 on ``ring_clk``. The own
-check then reads a ``core_clk`` skew of 0.272 ns and 0.117 ns and an insertion
-of 4.446 ns and 1.669 ns at the slow and fast corners, and sign-off's mean
-``core_clk`` arrival is 4.318, 2.413 and 1.604 ns at ss, tt and ff (4.326 ns
-at ss in r11).
-
-The base of release 1.2 (r20) holds two more clock gates in each lane and a
-tree built for sign-off's clock slew limit (specification, section Power). The
-own check reads a ``core_clk`` skew of 0.237 ns and 0.109 ns and an insertion
-of 4.543 ns and 1.686 ns at the slow and fast corners, and sign-off's mean
-``core_clk`` arrival is 4.452, 2.482 and 1.646 ns at ss, tt and ff. Its worst
-clock slew at the registers is 127 ps at tt.
 
 The port budgets are set against the mean clock arrival at the block's
 registers, as the hub and the ring expect them:
@@ -275,32 +267,32 @@ every clock gate and bypasses the reset synchronizers. The tester gets 16 ns of
 the 40 ns cycle on each side of ``scan_in`` and ``scan_out``. In functional use
 ``scan_en``, ``scan_mode`` and every ``scan_in`` are held at 0.
 
-.. table:: Scan chains (r07, flops from the stitching report ``5_2_scan_chains.tsv``)
+The scan ports keep the footprint's places, and each chain of a later netlist
+is stitched between them.
+
+.. table:: Scan chains of the base (r26, flops from the stitching report ``5_2_scan_chains.tsv``)
 
    =====  ==========  =====  ================  =================
    chain  clock       flops  ``scan_in`` x     ``scan_out`` x
-                             (um, north)       (um, north)
+                              (um, north)       (um, north)
    =====  ==========  =====  ================  =================
-   0      core_clk    762    176.41            708.17
-   1      core_clk    762    776.71            910.11
-   2      core_clk    763    937.71            1129.07
-   3      core_clk    762    1172.31           1416.11
-   4      core_clk    763    1467.17           1553.65
-   5      core_clk    762    1720.17           1733.05
-   6      core_clk    762    1756.51           1968.11
-   7      core_clk    763    1990.19           2222.03
-   8      core_clk    762    2310.35           2426.73
-   9      core_clk    763    2470.43           3128.23
-   10     ring_clk    287    1139.65           1543.53
+   0      core_clk    775    176.41            708.17
+   1      core_clk    776    776.71            910.11
+   2      core_clk    776    937.71            1129.07
+   3      core_clk    775    1172.31           1416.11
+   4      core_clk    776    1467.17           1553.65
+   5      core_clk    776    1720.17           1733.05
+   6      core_clk    775    1756.51           1968.11
+   7      core_clk    776    1990.19           2222.03
+   8      core_clk    776    2310.35           2426.73
+   9      core_clk    776    2470.43           3128.23
+   10     ring_clk    290    1139.65           1543.53
    =====  ==========  =====  ================  =================
 
-A full load therefore takes 763 shift cycles, or 30.5 us at 25 MHz. The chains
-hold all 7,911 registers of the block.
-
-In the base with spares (r12) the spare flip-flops join the chains of their
-strips: chains 0 to 9 hold 775 or 776 flops, chain 10 holds 291, 8,043 in all,
-and a full load takes 776 shift cycles (31.0 us). The scan ports stay where
-they were.
+A full load therefore takes 776 shift cycles, or 31.0 us at
+25 MHz. The chains hold all 8,047 registers of the base, the 132 spare
+flip-flops included. The revisions add their new registers to the chains
+nearest them (section Revisions below).
 
 Spare cells
 -----------
@@ -325,8 +317,9 @@ total                         2,376  20,315 um2
 ============================  =====  ===================================
 
 ``make views`` writes ``DESIGN_spares.csv`` with every spare cell's place,
-orientation and state (free, or taken by a change). In ``rmap_displaced`` 29
-gates of the patch take a spare (runs r14 to r17). A change in metal alone
+orientation and state (free, or taken by a change). In run r26 the gates of
+the revisions' patches take 18 spare cells in ``rmap_displaced`` and 3 in
+``rmap_layer_mask``, and ``rmap_eta_flag`` takes none. A change in metal alone
 alters met1 to met4 and the cuts from mcon to via3 inside the block, with the
 li1 pads of new mcons on cell pins, and keeps via4, met5 and every layer below
 li1; the chip's fill over the block must then be made again on met1 to met4 (section
@@ -349,22 +342,24 @@ Views
 -----
 
 ``make views`` builds every view of one routed design under
-``build/views/DESIGN/`` and reads each of them back. For the base it reads the
-layout from ``build/rmap`` and the parasitics of its sign-off run from
+``build/views/DESIGN/`` and reads each of them back, and ``make signoff`` runs
+it for the base and every revision after their sign-off. For the base it reads
+the layout from ``build/rmap`` and the parasitics of its sign-off run from
 ``build/signoff/rmap/parasitics``. A revision, or a saved copy of a run, is
 named on the command line::
 
     make views
-    make views RESULTS=build/r07 PARASITICS=build/signoff/r07/parasitics
-    make views DESIGN=rmap_displaced RESULTS=build/eco/rmap_displaced
+    make views DESIGN=rmap_layer_mask RESULTS=build/eco/rmap_layer_mask
+    make views RESULTS=build/saved PARASITICS=build/signoff/saved/parasitics
 
 The target refuses parasitics whose sign-off run judged another DEF. None of
 the views is committed. The layout tool runs each session on four threads, and
 its logs, run records and the clock latency reports go to
-``build/views/DESIGN_work/``. A whole run, read-back included, took two
-minutes on r07.
+``build/views/DESIGN_work/``. In run r26 the views of all four designs were
+built and read back: ``rmap`` 11 views with 467 signal and 2 supply ports; ``rmap_displaced`` 11 views with 467 signal and 2 supply ports; ``rmap_eta_flag`` 11 views with 467 signal and 2 supply ports; ``rmap_layer_mask`` 11 views with 467 signal and 2 supply ports.
 
-.. table:: Views of the base (r07)
+.. table:: Views of each design (r26)
+
 
    ============================  =============================================================
    file                          contents
@@ -387,9 +382,8 @@ minutes on r07.
 The timing views are timed on the parasitics that sign-off extracted at each
 corner, so that they hold the times that were signed off. The SPEF views come
 from the layout tool's own extraction with the same rules files, which reads
-somewhat lower. In r07 the latest ``core_clk`` arrival at the slow corner was
-4.23 ns on the maximum SPEF view and 4.33 ns on sign-off's extraction, so flat
-timing on the SPEF views reads about 2.5% early.
+somewhat lower, so flat timing on the SPEF views reads a few percent early
+(about 2.5% at the latest ``core_clk`` arrival of release 1.0, run r07).
 
 Each timing view is written in a session of its own with one corner loaded,
 because with several corners in one session the fast view takes the slow
@@ -424,75 +418,39 @@ output a clock-to-output time that is not below the slower corner's (as a
 session with several corners loaded would write the fast view), and when the
 pin order file differs from the one in ``doc/``. ``make views-bad`` runs it on the broken views in
 ``tests/cases/views_bad`` and passes only when every planted fault is named.
-On r07 the read-back passed with all 11 views and all 467 signal and 2 supply
-ports. The corner comparison, added after r07, passed on r07's views too: each
-of the 290 clocked outputs is faster at tt than at ss and faster at ff than at
-tt (``req_valid`` 5.107, 2.818 and 1.865 ns).
+In run r26 the read-back passed for every design with all 11 views and all
+467 signal and 2 supply ports, and each clocked output was faster at tt than at
+ss and faster at ff than at tt.
 
 Revisions
 ---------
 
-Two revisions are made as ECOs on the routed database of r07, each on the base
-alone, and the Tatoosh-RMAP specification, section Revisions, gives their
-function and timing. ``rmap_displaced`` gives objects of one programmable type
-a second beam-spot half-length in the z widening, and its enable resets to 0,
-so it behaves as the base until it is configured. ``rmap_eta_flag`` adds a
-sticky ``STATUS`` bit, set by every accepted object whose eta lies outside the
-eta table. Their registers are in the interface document, section Revisions.
+Three revisions are made as ECOs on the routed database of the base, each on
+the base alone, and the Tatoosh-RMAP specification, section Revisions, gives
+their function and timing. ``rmap_displaced`` gives objects of one
+programmable type a second beam-spot half-length in the z widening, and its
+enable resets to 0, so it behaves as the base until it is configured.
+``rmap_eta_flag`` adds a sticky ``STATUS`` bit, set by every accepted object
+whose eta lies outside the eta table. ``rmap_layer_mask`` adds ``LAYER_MASK``
+at 0x09, whose set bits keep their layers out of every request; after a core
+reset it must be written again before ``RUN`` is set. Their registers are in
+the interface document, section Revisions.
 
-Both keep the ports, the pins, the clock ports and the outline of the base,
-and the clock tree stays frozen. Their new flops join the existing scan chains
-and clock leaves, so the figures above move only a little:
+All three keep the footprint, the clock ports and the outline of the base, and
+the clock tree stays frozen. Their new flops join the existing scan chains and
+clock leaves, so the figures above move only a little (run r26):
 
-==============================  ==================  ==================  ==================
-figure                          base (r07)          ``rmap_eta_flag``   ``rmap_displaced``
-                                                    (r10)               (r09)
-==============================  ==================  ==================  ==================
-scan flops, longest chain       7,911, 763          7,914, 765          7,958, 775
-core_clk insertion, ss / ff     4.435 / 1.655 ns    4.437 / 1.655 ns    4.445 / 1.658 ns
-static drop, VDD                0.54%               0.54%               0.54%
-power at tt                     111.9 mW            112.0 mW            112.1 mW
-==============================  ==================  ==================  ==================
+==============================  ==================  ==================  ==================  ==================
+figure                          base                ``rmap_displaced``  ``rmap_eta_flag``   ``rmap_layer_mask``
+==============================  ==================  ==================  ==================  ==================
+scan flops, longest chain       8,047, 776          8,094, 786          8,050, 777          8,055, 779
+core_clk insertion, ss / ff     4.518 / 1.712 ns    4.518 / 1.707 ns    4.518 / 1.712 ns    4.521 / 1.712 ns
+core_clk skew, ss / ff          0.242 / 0.141 ns    0.241 / 0.137 ns    0.231 / 0.138 ns    0.236 / 0.139 ns
+static drop, VDD                0.50%               0.52%               0.50%               0.50%
+power at tt                     109.82 mW           112.32 mW           109.89 mW           110.66 mW
+ECO size (added + moved)        (the base)          212                 34                  143
+spare cells taken               none                18                  0                   3
+==============================  ==================  ==================  ==================  ==================
 
-In release 1.1 both revisions are made on the base with spares,
-``rmap_displaced`` with 29 of its new gates on spare cells and
-``rmap_eta_flag`` without spares. The figures are those of the release run
-r17, whose layouts are byte for byte those of r12 (the base) and r15 (both
-revisions):
-
-==============================  ==================  ==================  ==================
-figure                          base                ``rmap_eta_flag``   ``rmap_displaced``
-==============================  ==================  ==================  ==================
-scan flops, longest chain       8,043, 776          8,046, 778          8,090, 788
-core_clk insertion, ss / ff     4.446 / 1.669 ns    4.446 / 1.671 ns    4.448 / 1.669 ns
-core_clk skew, ss / ff          0.272 / 0.117 ns    0.272 / 0.119 ns    0.268 / 0.114 ns
-static drop, VDD                0.55%               0.55%               0.55%
-power at tt                     113.3 mW            113.4 mW            113.5 mW
-==============================  ==================  ==================  ==================
-
-In release 1.2 both revisions are made again on the new base (run r20),
-``rmap_displaced`` with 19 of its new gates on spare cells:
-
-==============================  ==================  ==================  ==================
-figure                          base                ``rmap_eta_flag``   ``rmap_displaced``
-==============================  ==================  ==================  ==================
-scan flops, longest chain       8,047, 776          8,050, 778          8,094, 785
-core_clk insertion, ss / ff     4.543 / 1.686 ns    4.543 / 1.685 ns    4.553 / 1.690 ns
-core_clk skew, ss / ff          0.237 / 0.109 ns    0.230 / 0.106 ns    0.238 / 0.109 ns
-static drop, VDD                0.50%               0.50%               0.52%
-power at tt                     109.7 mW            109.8 mW            112.2 mW
-==============================  ==================  ==================  ==================
-
-All three meet the specification's 0.30 ns of skew. In run r14 the repairs of
-``rmap_displaced`` had resized two input registers, which held fill then
-moved about 150 um, and its skew reached 0.323 ns; since run r15 the ECO stage
-clears fill round the cells that its repairs may change, and those registers
-keep their size and place.
-
-The insertion delays in these tables are the own clock check's, with a buf_2
-driving the clock pin, as in the section Clocks. Their views are built with
-the same target, for example ``make views
-DESIGN=rmap_eta_flag RESULTS=build/eco/rmap_eta_flag
-PARASITICS=build/signoff/rmap_eta_flag/parasitics``, and all 11 views of each
-read back with 467 signal and 2 supply ports (r10, r09; and on the layouts of
-r12 and r14, of the release run r17 and of the base of r20, with the spare list).
+The insertion delays and skews are the own clock check's, with a buf_2
+driving the clock pin, as in the section Clocks.

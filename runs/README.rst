@@ -287,3 +287,13 @@ routing 370.
      - 0
      - as r26, no cell added
      - as r26
+   * - `r26 <r26_release.rst>`_
+     - eb48e1e
+     - release 1.3: ``make signoff`` of the base and three revisions on a clean clone with ``--record``, SIGNOFF OPEN each on the power goal alone, own checks 9 of 9 and 6 of 6, routed netlists proved, views of all four read back; 109.82 mW (figures of the base here)
+     - +0.583
+     - 0
+     - +0.096 (ff)
+     - 177 (global route before detailed routing)
+     - 0
+     - 38,024 and 2,376 spares by the own check
+     - not recorded
