@@ -1,5 +1,6 @@
 # rmap: synthesis, layout to GDS, and the floorplan check
 
+include sram/sram.mk
 include tools/synthesis.mk
 include tools/equivalence.mk
 include tools/layout.mk
@@ -259,7 +260,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-bench ci-placed ci-equivalence ci-early signoff
 ci: ci-bench ci-placed ci-equivalence ci-early check-floorplan check-floorplan-bad checks-bad views-bad \
-    equivalence-bad eco-ci
+    equivalence-bad eco-ci sram-models-check sram-models-check-bad
 
 ci-bench:
 	signoff run signoff/rmap.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \

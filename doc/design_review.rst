@@ -111,9 +111,16 @@ are kept in its working notes, not here.
        read data past edge 3.
      - minor
      - No pipeline change, because a later capture would take the next read's
-       data. The data registers sit at the pins and every figure on the path
-       is reported as an estimate.
-     - slack group of a sign-off run, SRAM path margin in the run records
+       data. The data registers sit at the pins. Measured in release 1.4 on
+       a view characterized at ss_100C_1v60 from the kit's netlist (run r28):
+       ones arrive 3.1 to 3.5 ns after the falling edge and return to zero
+       3.6 to 3.8 ns after the next rising edge, and the read path of the
+       release 1.3 layout has +1.338 ns at ss (+4.874 ns on the kit's view).
+       Hold into the SRAM misses by 0.168 ns there (the view asks 0.45 ns),
+       which the layout repairs on the new views; the tt and ff views and the
+       bit line wiring (not in the kit's netlist) are still open.
+     - runs r27 and r28; slack group of a sign-off run once the flow takes
+       the views
    * - R10
      - The south band has half the counted met3 tracks, and an OR at the pins
        would put 384 to 512 wires across each lane boundary.

@@ -297,3 +297,23 @@ routing 370.
      - 0
      - 38,024 and 2,376 spares by the own check
      - not recorded
+   * - `r27 <r27_sram_measure.rst>`_
+     - 33857ff
+     - the SRAM macro in ngspice before characterization: the kit's transistor subcircuits take over 30 minutes to set up, shared cards reproduce them within 0.62 ps, the extracted layouts do not read, one read at ss 3.04 to 3.50 ns after the falling edge with zeros returning 3.6 to 3.8 ns after the next rising edge
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `r28 <r28_sram_ss_view.rst>`_
+     - f4df639 (branch ``sram-views-flow``)
+     - the ss view of the SRAM, characterized (the figures of this row are the SRAM paths of the r26 layout on it, not an estimate); tt and ff ran but wrote no view (csb1 sweeps faulty)
+     - +1.338 (SRAM read path)
+     - -
+     - -0.168 (into the SRAM, ss)
+     - -
+     - -
+     - -
+     - -

@@ -118,10 +118,18 @@ class Bench:
         return "\n".join(lines) + "\n"
 
     def run(self, folder, tag):
+        """Run the deck in ngspice, or take the waveforms of an earlier run of
+        the very same deck in the same folder."""
         os.makedirs(folder, exist_ok=True)
         sp, data, log = (os.path.join(folder, tag + s) for s in (".sp", ".txt", ".log"))
+        text = self.deck(os.path.basename(data))
+        done = os.path.join(folder, tag + ".done")
+        if os.path.exists(done) and os.path.exists(sp) and open(sp).read() == text:
+            return Result(self, np.loadtxt(data, skiprows=1), float(open(done).read()))
+        if os.path.exists(done):
+            os.remove(done)
         with open(sp, "w") as f:
-            f.write(self.deck(os.path.basename(data)))
+            f.write(text)
         # the kit's ngspice settings, and the thread count
         with open(SPINIT) as f:
             init = f.read()
@@ -133,6 +141,8 @@ class Bench:
         dt = time.time() - t0
         if r.returncode != 0 or not os.path.exists(data):
             raise RuntimeError(f"ngspice failed on {sp} (exit {r.returncode}), see {log}")
+        with open(done, "w") as f:
+            f.write(f"{dt:.0f}\n")
         return Result(self, np.loadtxt(data, skiprows=1), dt)
 
 class Result:

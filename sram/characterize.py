@@ -40,9 +40,9 @@ WORD = {A: PA, B: PB}
 CLOCK_SLEWS = [0.04, 0.2, 0.5]          # ns, index_1 of the read tables
 LOADS = [0.002, 0.01, 0.03]             # pF, index_2
 DATA_SLEWS = [0.05, 0.75]               # ns, constrained pin slews; the largest is the pins' limit
-SETUP = [0.6, 0.35, 0.2, 0.1, 0.0, -0.1]     # ns before the edge, largest first
-HOLD = [0.5, 0.3, 0.15, 0.05, -0.05, -0.15]  # ns after the edge, largest first
-STEP = 0.1             # resolution added to each constraint
+SETUP = [0.45, 0.25, 0.1, -0.05]     # ns before the edge, largest first
+HOLD = [1.0, 0.8, 0.6, 0.45]         # ns after the edge, largest first
+STEP = 0.15            # resolution added to each constraint
 LEAK_TAIL = 4.0        # ns of quiet after the last cycle
 
 def other(a):
@@ -74,6 +74,37 @@ def job_read(corner, net, cards, threads):
     c.append(Cycle(None, A))
     b.cycles = c
     return b, {"reads": reads, "energy": energy}
+
+def job_read_slew(corner, net, cards, threads, slew):
+    """Reads on both ports at one clock slew of the table: two writes, then
+    three reads, of which the last two are timed."""
+    b = Bench(corner, net, cards, PERIOD, clock_slew=slew, input_slew=DATA_SLEWS[0],
+              loads={f"dout{p}[{i}]": load_of(i) for p in (0, 1) for i in range(32)}, threads=threads)
+    c = [Cycle("w", A, PA), Cycle("w", B, PB)]
+    reads = []
+    for j, a in enumerate((A, B, A)):
+        c.append(Cycle("r", a, op1="r", addr1=other(a), clock_slew=slew))
+        if j:
+            reads.append((len(c) - 1, slew))
+    c.append(Cycle(None, A))
+    b.cycles = c
+    return b, {"reads": reads, "energy": {}}
+
+def job_energy(corner, net, cards, threads):
+    """An idle cycle, a read on each port alone and a write, for the energy of
+    each kind of clock edge, and a quiet tail for leakage."""
+    b = Bench(corner, net, cards, PERIOD, clock_slew=CLOCK_SLEWS[0], input_slew=DATA_SLEWS[0],
+              load_pf=LOADS[0], threads=threads)
+    b.tail = LEAK_TAIL
+    c = [Cycle("w", A, PA), Cycle("w", B, PB), Cycle("r", A, op1="r", addr1=B)]
+    energy = {}
+    c.append(Cycle(None, A)); energy["idle"] = len(c) - 1
+    c.append(Cycle("r", A)); energy["read0"] = len(c) - 1
+    c.append(Cycle(None, A, op1="r", addr1=B)); energy["read1"] = len(c) - 1
+    c.append(Cycle("w", A, PA)); energy["write0"] = len(c) - 1
+    c.append(Cycle(None, A))
+    b.cycles = c
+    return b, {"reads": [], "energy": energy}
 
 def job_addr(corner, net, cards, threads, kind):
     b = Bench(corner, net, cards, PERIOD, clock_slew=CLOCK_SLEWS[0 if kind == "setup" else -1],
@@ -183,6 +214,10 @@ def job_select(corner, net, cards, threads, kind):
 
 JOBS = {
     "read": job_read,
+    "read_s0": lambda *a: job_read_slew(*a, CLOCK_SLEWS[0]),
+    "read_s1": lambda *a: job_read_slew(*a, CLOCK_SLEWS[1]),
+    "read_s2": lambda *a: job_read_slew(*a, CLOCK_SLEWS[2]),
+    "energy": job_energy,
     "addr_setup": lambda *a: job_addr(*a, "setup"), "addr_hold": lambda *a: job_addr(*a, "hold"),
     "data_setup": lambda *a: job_data(*a, "setup"), "data_hold": lambda *a: job_data(*a, "hold"),
     "control_setup": lambda *a: job_control(*a, "setup"), "control_hold": lambda *a: job_control(*a, "hold"),
@@ -229,6 +264,8 @@ def analyse_read(r, b, info):
                 tl = r.crossing(p, i, frac, rise_next, rise_next + P)
                 if tl is not None:
                     out["keep"].append(tl - rise_next)
+    if not info["energy"]:
+        return out
     # energy of each kind of cycle, less leakage, in pJ
     quiet0 = b.edge(len(b.cycles)) + LEAK_TAIL - 2.0
     quiet1 = b.edge(len(b.cycles)) + LEAK_TAIL - 0.1
@@ -273,6 +310,7 @@ def main():
     ap.add_argument("--jobs", type=int, default=9)
     ap.add_argument("--threads", type=int, default=1)
     ap.add_argument("--only", nargs="*", default=None)
+    ap.add_argument("--no-caps", action="store_true", help="leave the pin capacitance run to another process")
     a = ap.parse_args()
     corner = CORNERS[a.corner]
     net = os.path.abspath(a.netlist)
@@ -286,18 +324,32 @@ def main():
         return name, b, info, r
     done = {}
     with ThreadPoolExecutor(max_workers=a.jobs) as pool:
-        caps = pool.submit(pin_caps, a, corner, net, cards) if "read" in names else None
+        caps = pool.submit(pin_caps, a, corner, net, cards) \
+            if ("read" in names or "energy" in names) and not a.no_caps else None
         for name, b, info, r in pool.map(run, names):
             done[name] = (b, info, r)
         caps = caps.result() if caps else None
     fig = {"corner": a.corner, "netlist": os.path.basename(a.netlist), "runs": {}}
     for name, (b, info, r) in done.items():
         fig["runs"][name] = {"cycles": len(b.cycles), "seconds": round(r.seconds)}
-    if "read" not in done:
+    # the read tables and energy come from the one read job, or from the read
+    # job of each clock slew and the energy job
+    if "read" in done:
+        parts = [done["read"]]
+    elif all(n in done for n in ("read_s0", "read_s1", "read_s2", "energy")):
+        parts = [done[n] for n in ("read_s0", "read_s1", "read_s2", "energy")]
+    else:
         json.dump(fig, open(a.figures, "w"), indent=1)
         return
-    b, info, r = done["read"]
-    rd = analyse_read(r, b, info)
+    rd = {"delay": {}, "slew": {}, "keep": []}
+    for b, info, r in parts:
+        got = analyse_read(r, b, info)
+        for key in ("delay", "slew"):
+            for k, v in got[key].items():
+                rd[key].setdefault(k, []).extend(v)
+        rd["keep"] += got["keep"]
+        if "energy" in got:
+            rd["energy"], rd["leakage_mw"] = got["energy"], got["leakage_mw"]
     fig["clock_slews"], fig["loads"] = CLOCK_SLEWS, LOADS
     fig["constraint_clock_slews"], fig["constraint_data_slews"] = [CLOCK_SLEWS[0], CLOCK_SLEWS[-1]], DATA_SLEWS
     fig["read"] = {}
@@ -375,13 +427,18 @@ def pin_caps(a, corner, net, cards):
     vecs = " ".join(f"i(v_{node(p)})" for p in CAP_PINS)
     lines += [f".tran {TSTEP}n {t + 0.5}n 0 {TMAX}n uic", ".control", "set wr_singlescale",
               "set wr_vecnames", "option numdgt=7", "run", f"wrdata caps.txt {vecs}", ".endc", ".end"]
-    open(os.path.join(folder, "caps.sp"), "w").write("\n".join(lines) + "\n")
-    open(os.path.join(folder, ".spiceinit"), "w").write(open(SPINIT).read() + f"\nset num_threads={a.threads}\n")
-    r = subprocess.run(["stdbuf", "-oL", "ngspice", "-b", "caps.sp"], cwd=folder,
-                       stdout=open(os.path.join(folder, "caps.log"), "w"), stderr=subprocess.STDOUT)
+    text = "\n".join(lines) + "\n"
     data = os.path.join(folder, "caps.txt")
-    if r.returncode or not os.path.exists(data):
-        raise SystemExit(f"ngspice failed on {folder}/caps.sp")
+    sp, done = os.path.join(folder, "caps.sp"), os.path.join(folder, "caps.done")
+    # an earlier run of the very same deck stands
+    if not (os.path.exists(done) and os.path.exists(sp) and open(sp).read() == text):
+        open(sp, "w").write(text)
+        open(os.path.join(folder, ".spiceinit"), "w").write(open(SPINIT).read() + f"\nset num_threads={a.threads}\n")
+        r = subprocess.run(["stdbuf", "-oL", "ngspice", "-b", "caps.sp"], cwd=folder,
+                           stdout=open(os.path.join(folder, "caps.log"), "w"), stderr=subprocess.STDOUT)
+        if r.returncode or not os.path.exists(data):
+            raise SystemExit(f"ngspice failed on {folder}/caps.sp")
+        open(done, "w").write("done\n")
     d = np.loadtxt(data, skiprows=1)
     tt = d[:, 0] * 1e9
     caps = {}

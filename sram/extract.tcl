@@ -1,11 +1,12 @@
-# The SRAM macro's layout, extracted flat with capacitance for
-# characterization. Magic reads the kit's GDS (read only), flattens the macro
-# into one cell, and extracts it with area, perimeter and coupling capacitance,
-# every capacitance kept (no threshold). Flat, every transistor's substrate and
-# well are the supply nets that their taps reach; extracted cell by cell, the
-# leaf cells' wells and diffusions of the macro were left unconnected. ext2spice
-# writes the devices without a subcircuit around them, and sram/models.py wraps
-# them with the ports of the kit's netlist.
+# The SRAM macro's layout, extracted flat with capacitance by Magic from the
+# kit's GDS (read only): the macro is flattened into one cell and extracted with
+# area, perimeter and coupling capacitance, every capacitance kept (no
+# threshold); sram/models.py wraps the devices with the ports of the kit's
+# netlist. This netlist does not read in simulation (run r27): the bit cells'
+# transistors come out with 0.08 um channels where the kit's netlist draws
+# 0.15 um, and with diffusions merged across cells, so the views are
+# characterized on the kit's own netlist instead (Tatoosh-RMAP specification,
+# section SRAM views). The target stays to show that.
 # Run from the output folder: magic -dnull -noconsole -rcfile RC extract.tcl
 gds readonly true
 gds read $::env(SRAM_GDS)

@@ -10,6 +10,7 @@ SRAM_PROCESS_tt_025C_1v80 := tt
 SRAM_PROCESS_ff_n40C_1v95 := ff
 SRAM_KIT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_CELL).gds
 SRAM_KIT_SPICE := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/spice/$(SRAM_CELL).spice
+SRAM_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM_CELL)_TT_1p8V_25C.lib
 SRAM_BUILD := build/sram
 SRAM_EXTRACTED := $(SRAM_BUILD)/netlist/$(SRAM_CELL).spice
 SRAM_VIEW = sram/views/$(SRAM_CELL)_$(1).lib
@@ -22,7 +23,16 @@ SRAM_JOBS ?= 10
 SRAM_THREADS ?= 1
 MAGIC_RC := $(PDK_ROOT)/sky130A/libs.tech/magic/sky130A.magicrc
 
-# the kit's layout, extracted with capacitance
+# The netlist that is characterized: the kit's own SPICE netlist of the macro,
+# with each transistor on model cards shared by its geometry, for each corner
+# (sram/models.py).
+$(SRAM_BUILD)/%/shared.spice: $(SRAM_KIT_SPICE) sram/models.py
+	mkdir -p $(@D)
+	python3 sram/models.py $< --corner $(SRAM_PROCESS_$*) --out $@
+
+# The kit's layout extracted flat with capacitance by Magic, which was tried
+# for characterization and does not read (run r27): it stays buildable, apart
+# from the views.
 $(SRAM_EXTRACTED): sram/extract.tcl $(SRAM_KIT_GDS)
 	mkdir -p $(@D)
 	cd $(@D) && SRAM_GDS=$(SRAM_KIT_GDS) SRAM_CELL=$(SRAM_CELL) SRAM_NETLIST=$(@F) \
@@ -30,13 +40,14 @@ $(SRAM_EXTRACTED): sram/extract.tcl $(SRAM_KIT_GDS)
 	    || { tail -20 extract.log; exit 1; }
 	test $$(grep -c '^X' $@) -gt 100000
 
-# the same netlist on shared model cards of each corner
-$(SRAM_BUILD)/%/shared.spice: $(SRAM_EXTRACTED) sram/models.py
+$(SRAM_BUILD)/extracted/%/shared.spice: $(SRAM_EXTRACTED) sram/models.py
 	mkdir -p $(@D)
 	python3 sram/models.py $< --corner $(SRAM_PROCESS_$*) --out $@ \
 	    --wrap $(SRAM_CELL) --ports-from $(SRAM_KIT_SPICE)
 
-.PHONY: sram-netlist sram-views sram-views-update sram-models sram-models-check sram-models-check-bad \
+sram-extracted: $(SRAM_BUILD)/extracted/ss_100C_1v60/shared.spice
+
+.PHONY: sram-kit-compare sram-measure sram-netlist sram-extracted sram-views sram-views-update sram-models sram-models-check sram-models-check-bad \
     sram-check sram-check-bad
 sram-netlist: $(foreach c,$(SRAM_CORNERS),$(SRAM_BUILD)/$(c)/shared.spice)
 
@@ -87,3 +98,11 @@ sram-views-update: sram-views
 SRAM_SIGNOFF_JOBS ?= 12
 sram-models: sram-views
 	signoff run signoff/sram.toml -j $(SRAM_SIGNOFF_JOBS) --out build/signoff/sram
+
+# One write and three reads at ss before any characterization (run r27)
+sram-measure: $(SRAM_BUILD)/ss_100C_1v60/shared.spice
+	python3 sram/measure.py --corner ss_100C_1v60 --netlist $< --out $(SRAM_BUILD)/measure --threads 4
+
+# The kit's typical view against the project's tt view (specification, SRAM views)
+sram-kit-compare:
+	python3 sram/compare_kit.py $(SRAM_KIT_LIB) $(SRAM_VIEW_TYPICAL)
