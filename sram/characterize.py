@@ -37,6 +37,7 @@ PERIOD = 12.475        # ns: the block's core clock
 A, B = 0x55, 0xAA      # two words that differ in every address bit
 PA, PB = 0xA5A5A5A5, 0x5A5A5A5A
 WORD = {A: PA, B: PB}
+C, PC = 0x0F, 0xA5A5A5A5    # a third word for port 1 beside port 0's writes
 CLOCK_SLEWS = [0.04, 0.2, 0.5]          # ns, index_1 of the read tables
 LOADS = [0.002, 0.01, 0.03]             # pF, index_2
 DATA_SLEWS = [0.05, 0.75]               # ns, constrained pin slews; the largest is the pins' limit
@@ -157,13 +158,17 @@ def job_data(corner, net, cards, threads, kind):
     return b, {"tests": tests}
 
 def job_control(corner, net, cards, threads, kind):
-    """web0 on port 0 and csb1 on port 1, side by side, two cycles a test."""
+    """web0 on port 0 and csb1 on port 1, side by side, two cycles a test.
+    Port 0 writes and reads word A only; port 1 reads words B and C, which
+    port 0 never writes during the tests, so that no read meets a write of
+    its own word."""
     b = Bench(corner, net, cards, PERIOD, clock_slew=CLOCK_SLEWS[0 if kind == "setup" else -1],
               input_slew=DATA_SLEWS[-1 if kind == "setup" else 0], load_pf=LOADS[1], threads=threads)
     offs = SETUP if kind == "setup" else HOLD
-    c = [Cycle("w", A, PA), Cycle("w", B, PB, op1="r", addr1=B)]
+    port1 = {B: PB, C: PC}
+    c = [Cycle("w", A, PA), Cycle("w", B, PB), Cycle("w", C, PC, op1="r", addr1=B)]
     tests = []
-    new, x1 = PB, A
+    new, x1 = PB, C
     if kind == "setup":
         c.append(Cycle("r", A, din0=new, op1=None, addr1=x1))
     for o in offs:
@@ -171,9 +176,10 @@ def job_control(corner, net, cards, threads, kind):
             # port 0: the write whose web falls o before the edge, then a read back
             # port 1: the read of x1 whose csb1 falls o before, then deselected
             c.append(Cycle("w", A, din0=new, op1="r", addr1=x1, offsets={"web0": o, "csb1": o}))
-            c.append(Cycle("r", A, din0=new ^ 0xFFFFFFFF, op1=None, addr1=other(x1)))
+            nxt = B if x1 == C else C
+            c.append(Cycle("r", A, din0=new ^ 0xFFFFFFFF, op1=None, addr1=nxt))
             tests.append((len(c) - 1, o, {"web0": (0, new, 0xFFFFFFFF)}))
-            tests.append((len(c) - 2, o, {"csb1": (1, WORD[x1], 0xFFFFFFFF)}))
+            tests.append((len(c) - 2, o, {"csb1": (1, port1[x1], 0xFFFFFFFF)}))
         else:
             # port 0: the write, then a read whose web rises o after the write's edge
             # port 1: the read of x1, then deselected, csb1 rising o after the edge
@@ -181,9 +187,9 @@ def job_control(corner, net, cards, threads, kind):
             c.append(Cycle("r", A, din0=new ^ 0xFFFFFFFF, op1=None, addr1=x1,
                            offsets={"web0": PERIOD - o, "csb1": PERIOD - o}))
             tests.append((len(c) - 1, o, {"web0": (0, new, 0xFFFFFFFF)}))
-            tests.append((len(c) - 2, o, {"csb1": (1, WORD[x1], 0xFFFFFFFF)}))
+            tests.append((len(c) - 2, o, {"csb1": (1, port1[x1], 0xFFFFFFFF)}))
         new ^= 0xFFFFFFFF
-        x1 = other(x1)
+        x1 = B if x1 == C else C
     c.append(Cycle("r", B, op1="r", addr1=A))
     b.cycles = c
     return b, {"tests": tests}
