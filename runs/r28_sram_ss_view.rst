@@ -52,11 +52,14 @@ pin capacitance, addr0 / clk0 (pF)  0.0046 / 0.0018
   clock's delay to the input flip-flops.
 * The csb1 sweeps do not follow their offsets: at ss the setup sweep failed at
   0.1 ns and passed at -0.05 ns, and at tt and ff the csb1 sweeps alternate
-  between pass and fail, with port 1 reading the same word for different
-  tests. The port 1 sequence of the control jobs does not set up the state it
-  assumes, so the csb1 figures of this view (+0.40 and +0.45 ns) rest on a
-  faulty test and are not signed off. At tt and ff the characterizer refused
-  to write a view for that reason ("no offset passed").
+  between pass and fail, one test reading 0xffffffff. The cause is the
+  characterizer's port 1 sequence: every other csb1 test read word A in the
+  very cycle in which port 0 wrote word A for its web0 test, which gives no
+  defined read, and after a failed test the next test's expected word equals
+  the stale one. So the csb1 figures of this view (+0.40 and +0.45 ns) are
+  not signed off, and at tt and ff the characterizer refused to write a view
+  ("no offset passed"). Commit ae7bfa2 lets port 1 read two words that port 0
+  does not write; the web0 and csb1 jobs of all three corners run again.
 
 The block's SRAM paths at ss on this view
 -----------------------------------------
