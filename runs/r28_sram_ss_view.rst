@@ -88,3 +88,19 @@ repaired against the kit's -0.056 ns, and the view asks for +0.45 ns. That is
 a layout repair, which the flow makes once it times the SRAM on the
 characterized views (branch ``sram-views-flow``); no run has made it yet. The
 ff figures, where hold binds hardest, wait for the ff view.
+
+After the fix (ae7bfa2)
+-----------------------
+
+The web0 and csb1 jobs ran again at ss and tt; every sweep now passes down
+from its first offset until it fails, if at all. The ss view was written
+again (csb1 setup -0.05 ns, hold +0.45 ns; every other figure as above) and
+the tt_025C_1v80 view was written (``python3 sram/figures.py``): a one 2.034
+and 2.339 ns after the falling edge on ports 0 and 1, a zero 2.111 and 2.009
+ns after the rising edge, setups -0.05 ns but +0.25 ns for addr1 and csb1,
+holds +0.45 ns, read energy 9.2 and 16.4 pJ, write 14.8 pJ. Against it the
+kit's typical view (``make sram-kit-compare``) is off by a median of 99% in
+its delay and slew entries, against the 25% bar for a plain netlist: its
+0.339 to 0.484 ns reads are about a fifth of the simulated ones. The ff jobs
+of the fix had not finished when the session ended, so the ff view is still
+missing.
