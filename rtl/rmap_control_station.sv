@@ -176,8 +176,13 @@ module rmap_control_station
     refused_previous <= refused_synced;
   end
 
+  // A ring reset clears the framing and refused levels, so their changes are
+  // ignored in its window. It leaves the confirmation level alone, so a
+  // confirmation counts even next to a ring reset. The level's clear on a
+  // core reset leaves the bridge before it can send a new request, so it
+  // comes while the returned copy is empty and clears nothing.
   assign ignore_events = core_reset || ring_window;
-  assign confirm_event = !ignore_events && confirm_synced != confirm_previous;
+  assign confirm_event = !core_reset && confirm_synced != confirm_previous;
   assign framing_event = !ignore_events && framing_synced != framing_previous;
   assign refused_event = !ignore_events && refused_synced != refused_previous;
 

@@ -7,7 +7,7 @@ module rmap_core_reset (
   output logic table_reset
 );
 
-  logic [3:0] reset_delay;
+  logic reset_delay;
 
   rmap_reset_sync u_sync (
     .clock     (core_clk),
@@ -17,15 +17,17 @@ module rmap_core_reset (
   );
 
   always_ff @(posedge core_clk) begin
-    reset_delay <= {reset_delay[2:0], core_reset};
+    reset_delay <= core_reset;
   end
 
-  // The table reset is asserted four cycles after the core reset, so that a
-  // table write the loader has already launched reaches the SRAMs on every
-  // lane first. It is released at most one cycle after the core reset, which
-  // keeps it asserted for at least one edge after the shortest legal reset
-  // and leaves the lanes' SRAM pins free for the first crossing.
-  assign table_reset = scan_mode ? core_reset
-                                 : reset_delay[3] && (core_reset || reset_delay[0]);
+  // The table reset follows the core reset by one edge: it is asserted from
+  // the edge after the core reset's first edge until the edge after its last,
+  // so a reset of any length reaches the table loader and the SRAM pin
+  // registers. A table write that the loader took before the core reset has
+  // put its request on every lane by then, and the SRAMs take it at the first
+  // edge of the table reset, before its pin registers are cleared. The table
+  // reset ends one edge after the core reset, which leaves the lanes' SRAM
+  // pins free for the first crossing.
+  assign table_reset = scan_mode ? core_reset : reset_delay;
 
 endmodule

@@ -117,7 +117,7 @@ module rmap_lane #(
 
   // SRAM clock enable
   // Everything that drives an SRAM pin or the SRAM clock enable takes the
-  // table reset, which follows the core reset by four cycles, so that a table
+  // table reset, which follows the core reset by one cycle, so that a table
   // write the loader has already launched still reaches the SRAM. The pending
   // bit keeps the datapath clock on for the data registers after a table
   // access.

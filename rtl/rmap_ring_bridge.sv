@@ -224,7 +224,6 @@ module rmap_ring_bridge
       ring_request_level <= 1'b0;
       ring_framing_level <= 1'b0;
       ring_refused_level <= 1'b0;
-      ring_confirm_level <= 1'b0;
       pending            <= 1'b0;
       answered           <= 1'b0;
       answer_refused     <= 1'b0;
@@ -251,10 +250,18 @@ module rmap_ring_bridge
                          || (input_valid && position == 4'd8))) begin
         ring_framing_level <= !ring_framing_level;
       end
+    end
+  end
 
-      if (leaving_done) begin
-        ring_confirm_level <= !ring_confirm_level;
-      end
+  // The confirmation level keeps its value through a ring reset, so that a
+  // status byte that leaves marked done just before the bridge is in reset is
+  // still confirmed, and only a confirmation ever changes it then. A core
+  // reset, which clears every returned bit in the core, sets its start value.
+  always_ff @(posedge ring_clk) begin
+    if (core_reset_seen) begin
+      ring_confirm_level <= 1'b0;
+    end else if (leaving_done && !ring_reset) begin
+      ring_confirm_level <= !ring_confirm_level;
     end
   end
 

@@ -1356,6 +1356,31 @@ module rmap_tb;
                outcome_name(outcome), lane_value[0] === new_word ? "new" : "old");
       old_word = lane_value[0];
     end
+
+    // Core resets of one, two and three edges clear every register, the
+    // table loader's TABLE_ADDR among them. A pulse between two core edges
+    // gives one edge in reset, and one that spans one or two edges gives two
+    // or three.
+    for (int trial = 0; trial < 6; trial++) begin
+      write_register(CONTROL, 32'h0000_0500);
+      write_register(ETA_BASE, 32'h0000_0055);
+      write_register(TABLE_ADDR, 32'h0005_01ab);
+      ring_quiet();
+      if (trial % 3 == 0) begin
+        @(negedge core_clk);
+        #(random_real(0.5, 1.5));
+        core_rst_n = 1'b0;
+        #(random_real(1.0, core_period / 2.0 - 2.0));
+        core_rst_n = 1'b1;
+      end else begin
+        core_reset_pulse(trial % 3 - 1);
+      end
+      repeat (SPACING)
+        @(posedge ring_clk);
+      check_read(CONTROL, 0, ALL_LANES << 8, $sformatf("after a core reset of %0d edges", trial % 3 + 1));
+      check_read(ETA_BASE, 0, 0, $sformatf("after a core reset of %0d edges", trial % 3 + 1));
+      check_read(TABLE_ADDR, 0, ALL_LANES << 16, $sformatf("after a core reset of %0d edges", trial % 3 + 1));
+    end
   endtask
 
   // Ring resets in mid-traffic, mid-frame, in each phase of a broadcast write
@@ -1528,6 +1553,56 @@ module rmap_tb;
       write_register(TABLE_ADDR, word + 2);
       check_read(TABLE_DATA, int'(random_below(LANES)), marker, "after a short ring reset");
     end
+
+    status_read_done_then_ring_reset();
+  endtask
+
+  // A status read whose status byte leaves marked done, with a ring reset
+  // falling up to 25 ns before or 30 ns after the ring edge that launches
+  // that byte (edge 22 of the frame). The bridge works normally until the
+  // third edge after the fall, so the byte still leaves marked done, and the
+  // bits that it returned must then be cleared.
+  task automatic status_read_done_then_ring_reset();
+    int frame;
+    longint start;
+    int delivered = 0;
+    string when;
+
+    for (int trial = 0; trial < 8; trial++) begin
+      clear_status();
+      provoke_refusal();
+      ring_quiet();
+      start = free_slot();
+      frame = ring_post(8'h00, STATUS, random32(), 8, 1'b0, start);
+      ring_until(start + 21);
+      if (trial % 2 == 0) begin
+        @(posedge ring_clk);
+        #(random_real(1.0, 30.0));
+        when = "after";
+      end else begin
+        #(random_real(1.0, 20.0));
+        when = "before";
+      end
+      ring_rst_n = 1'b0;
+      repeat (2)
+        @(negedge ring_clk);
+      ring_reset_rise();
+      ring_wait(frame);
+      ring_ready();
+      repeat (SPACING)
+        @(posedge ring_clk);
+      if (!placed(frame, start))
+        continue;
+      if (rx_outcome[frame] == DONE && (rx_data[frame] & REFUSED_BIT) != 0) begin
+        delivered++;
+        check_read(STATUS, 0, 0, {"after a status read that left marked done, with a ring reset just ", when,
+                                  " the launch of its status byte"});
+      end else begin
+        check_read(STATUS, 0, REFUSED_BIT, "after a status read cut off by a ring reset");
+      end
+    end
+    if (delivered == 0)
+      fail("no status read left marked done next to its ring reset");
   endtask
 
   // ---------------------------------------------------------------------------

@@ -43,7 +43,7 @@ diff -ruN a/rtl/rmap_control_station.sv b/rtl/rmap_control_station.sv
  );
  
    // Core cycles after a core reset is first asserted during which request
-@@ -212,14 +214,15 @@
+@@ -217,14 +219,15 @@
    assign acknowledge = (refuse || completing) && !access_abandoned && !ring_window;
  
    // Status
@@ -67,7 +67,7 @@ diff -ruN a/rtl/rmap_control_station.sv b/rtl/rmap_control_station.sv
  
    always_ff @(posedge core_clk) begin
      if (core_reset) begin
-@@ -274,7 +277,7 @@
+@@ -279,7 +282,7 @@
      if (access_write) begin
        launch_data = access_data;
      end else if (is_status) begin

@@ -1,4 +1,3 @@
-RTL of rmap_layer_mask: LAYER_MASK beside CONTROL in the control station, written as the access is taken, and each lane's window valid cleared per layer
 diff -ruN a/rtl/rmap.sv b/rtl/rmap.sv
 --- a/rtl/rmap.sv
 +++ b/rtl/rmap.sv
@@ -41,7 +40,7 @@ diff -ruN a/rtl/rmap_control_station.sv b/rtl/rmap_control_station.sv
  );
  
    // Core cycles after a core reset is first asserted during which request
-@@ -191,6 +192,7 @@
+@@ -196,6 +197,7 @@
    logic [LANES-1:0] control_lane_mask;
    logic        is_control;
    logic        is_status;
@@ -49,7 +48,7 @@ diff -ruN a/rtl/rmap_control_station.sv b/rtl/rmap_control_station.sv
    logic        needs_stop;
    logic        deciding;
    logic        refuse;
-@@ -200,6 +202,7 @@
+@@ -205,6 +207,7 @@
  
    assign is_control  = access_address == ADDRESS_CONTROL;
    assign is_status   = access_address == ADDRESS_STATUS;
@@ -57,7 +56,7 @@ diff -ruN a/rtl/rmap_control_station.sv b/rtl/rmap_control_station.sv
    assign needs_stop  = access_write ? !is_control : access_address == ADDRESS_TABLE_DATA;
    assign deciding    = state == STATE_DECIDE;
    assign refuse      = deciding && needs_stop && (control_run || !pipeline_drained);
-@@ -251,15 +254,32 @@
+@@ -256,15 +259,32 @@
    );
  
    // Held request capture
@@ -91,7 +90,7 @@ diff -ruN a/rtl/rmap_control_station.sv b/rtl/rmap_control_station.sv
    // Sequencing
    logic [31:0] control_value;
    logic [31:0] launch_data;
-@@ -277,6 +297,8 @@
+@@ -282,6 +302,8 @@
        launch_data = {30'd0, status};
      end else if (is_control) begin
        launch_data = control_value;
