@@ -336,7 +336,7 @@ signoff-metal: $(RESULTS)/final.gds
 # The loader proof is left out: it shows a mutant of the base harmless, and its
 # comparison wraps the base's control station, whose ports eta_flag changes.
 ECO_CHECK_TARGETS := check-scan check-reset-state check-reset-structure check-sizes check-clock-skew \
-    check-clock-gates
+    check-sram-slew check-clock-gates
 
 .PHONY: eco-checks
 eco-checks:
