@@ -218,7 +218,8 @@ configuration is cleared and ``RUN`` is 0 afterwards, while the tables keep
 their contents. A ring frame to this chip whose access would start while the
 bridge sees the core in reset is refused and marked, and an access already in
 flight is marked late, so the ring master can send it again. The control
-station takes no access for 16 core cycles after the core leaves reset.
+station takes no access for 16 core cycles from the first edge of a core
+reset, or while the reset lasts if that is longer.
 
 A ring reset alone stops the ring ports. ``ring_out_valid`` stays low until the
 bridge has seen an idle input cycle, and the bytes of a frame that was passing

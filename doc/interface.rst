@@ -111,10 +111,12 @@ core, whatever the core answers. A frame that the bridge refuses, and a short
 write frame, which is never sent, do not count.
 
 A refusal by the core sets ``STATUS.REFUSED``, and so does a refusal for spacing
-or for an access without answer. A refusal while the core is in reset sets no
-status bit, since the core is being reset. A frame that ends before its send
-point is a framing error only, so it sets ``STATUS.FRAMING`` and not
-``STATUS.REFUSED`` even when it came too close.
+or for an access without answer. A status read returns every such bit that an
+earlier frame to this chip set, unless a reset lost it. A refusal or a framing
+error while the core is in reset sets no status bit, since the core is being
+reset. For a framing error near the end of the reset the order is free. A
+frame that ends before its send point is a framing error only, so it sets
+``STATUS.FRAMING`` and not ``STATUS.REFUSED`` even when it came too close.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -169,9 +171,12 @@ A write of ``TABLE_DATA`` writes the word ``TABLE_ADDR.WORD`` of table
 ``TABLE_ADDR.TABLE`` in every lane whose bit is set in ``TABLE_ADDR.LANE_MASK``,
 with all byte enables. A read of ``TABLE_DATA`` returns that word of the lane
 named in COMMAND ``[2:0]`` (0 for a lane number of ``LANES`` or more). After
-either, ``TABLE_ADDR.WORD`` steps by one, from 255 to 0. Eta entry ``e`` is held
-in words ``2e`` (layers 0 to 3) and ``2e + 1`` (layers 4 to 7). The tables have
-no reset, and a core reset leaves them unchanged.
+either, ``TABLE_ADDR.WORD`` steps by one, from 255 to 0. A ``TABLE_DATA``
+frame that leaves without a status byte, or marked late, may or may not have
+stepped it, so ``TABLE_ADDR`` must be written again before the access is sent
+again. Eta entry ``e`` is held in words ``2e`` (layers 0 to 3) and ``2e + 1``
+(layers 4 to 7). The tables have no reset, and a core reset leaves them
+unchanged.
 
 Accesses while running
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -210,9 +215,12 @@ A ring access and a core reset
    either edge may be accepted or refused; the order is free.
    An access in flight when the reset comes is marked late. One whose answer
    came just before the reset may leave marked done or late; the order is
-   free. A table write that
-   the core has taken completes on every lane it addresses. Register writes
-   are cleared by the reset either way.
+   free. A table write completes on every lane it addresses once the table
+   loader has taken it, at the twelfth ``core_clk`` rising edge after the ring
+   edge that sends it, counted as in the next section. A core reset that comes
+   after the write was sent and is in force at that edge or earlier drops it in
+   every lane, and its frame leaves marked late. Near that edge the order is
+   free. Register writes are cleared by the reset either way.
 
 A ring access and a ring reset
    A frame not yet taken by the core is ended with nothing written and no status
@@ -235,7 +243,9 @@ A ring access and a ring reset
 Frames to this chip closer than the minimum spacing
    A frame whose first byte comes fewer than 32 ring cycles after the first byte
    of the previous accepted frame to this chip is refused and marked, and sets
-   ``STATUS.REFUSED``. Frames to other chips are not counted.
+   ``STATUS.REFUSED``. Frames to other chips are not counted. A ring reset
+   restarts this count, so the first frame after it is not refused for
+   spacing.
 
 ``obj_start`` in a second beat
    It is ignored. That cycle is the second beat of the crossing that started in

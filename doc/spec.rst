@@ -224,7 +224,10 @@ data with a two-phase acknowledge level. The held fields have no reset, so a
 reset drops only a level. Each level passes a four-stage synchronizer, one
 stage longer than the synchronizer that tells the receiving side of the other
 side's reset, so the reset is always seen before a level change that it
-causes.
+causes. The one level that a ring reset leaves alone is the bridge's
+confirmation of a status byte that left marked done, which only a core reset
+clears, so a confirmation next to a ring reset still clears the bits that the
+read returned.
 
 Inside the core the registers sit in a daisy-chained ring of stations on gated
 clocks: the input stage's station, one station per lane, the table loader and
@@ -295,8 +298,9 @@ its domain, and the other domain stays consistent with it. At power-up both
 resets must be asserted with their clocks running, the core reset for at least
 16 core cycles and the ring reset for at least 4 ring cycles.
 
-The control station takes no access for 16 core cycles after the core leaves
-reset, and no access for 20 core cycles after it has seen a ring reset end.
+The control station takes no access for 16 core cycles from the first edge of
+a core reset, or while the reset lasts if that is longer, and no access for 20
+core cycles after it has seen a ring reset end.
 Both windows cover a handshake level that the other side's reset may still be
 changing.
 
@@ -307,11 +311,12 @@ A core reset ends every crossing in flight without sending its request. Beats
 launched before the core is in reset still go out, so a first beat may stand
 without its second, and the hub discards it (finding R13). The reset clears
 every register to its reset value, so ``RUN`` is 0 afterwards, and the tables
-keep their contents. A table write that the core has taken completes on every
-lane it addresses, because the loader and the SRAM pin registers take the
-reset four cycles later than the rest of the core and the loader takes no new
-write once the reset is seen. They leave reset together with the rest of the
-core, so the first crossing after the reset finds the SRAM pins ready.
+keep their contents. A table write that the table loader has taken completes
+on every lane it addresses, because the loader and the SRAM pin registers take
+the reset one cycle later than the rest of the core, for as long as it lasts,
+and the loader takes no new write once the reset is seen. They leave reset one
+cycle after the rest of the core, so the first crossing after the reset finds
+the SRAM pins ready.
 
 Meanwhile the bridge keeps forwarding bytes. A frame to this chip whose access
 would start while the bridge sees the core in reset is refused and marked, and
@@ -1227,9 +1232,9 @@ it is, and crossings go on with the mask. A write that the core has taken
 before the ring reset is performed, and its answer is dropped, as for every
 access (section Ring reset alone). A write that the core has not taken is not
 performed. The first access after either reset follows the base rules: the
-control station takes no access for 16 core cycles after a core reset and 20
-after a ring reset, and the bridge refuses or delays frames as in the
-interface document.
+control station takes no access for 16 core cycles from the first edge of a
+core reset, or while the reset lasts if that is longer, and 20 after a ring
+reset, and the bridge refuses or delays frames as in the interface document.
 
 After a core reset the mask must be written again before ``RUN`` is set,
 since crossings processed with ``RUN`` = 1 and the mask still clear would

@@ -32,15 +32,20 @@ run                what it checks
                    next status read must still return REFUSED (E1)
 ``core_reset``     a core reset in mid-traffic, between the request beats (R13), in
                    every phase of a ring write (R3) and of a table write with
-                   read-back (R16, S1), and a crossing in the first cycle after it
-                   (two seeds)
+                   read-back (R16, S1), a crossing in the first cycle after it, and
+                   core resets of one, two and three edges, after which
+                   ``CONTROL``, ``ETA_BASE`` and ``TABLE_ADDR`` must read their
+                   reset values (two seeds)
 ``ring_reset``     a ring reset in mid-traffic, mid-frame and in every phase of a
                    broadcast write (R4, R5, R6, S2), a frame right after it, a ring
                    reset after each of the first five core edges that follow a
                    write's send edge, against the bound of the interface, and a
                    status read cut off by a ring reset after the core took it,
                    followed by a CONTROL write, after which the next status read
-                   must still return REFUSED and FRAMING (E1) (two seeds)
+                   must still return REFUSED and FRAMING (E1), and a status read
+                   whose status byte leaves marked done with a ring reset falling
+                   up to 20 ns before or 30 ns after the ring edge that launches
+                   it, after which the returned bits must be cleared (two seeds)
 ``run_change``     RUN set and cleared around crossings, and cleared right after a
                    full crossing (R2)
 =================  ====================================================================
@@ -70,6 +75,16 @@ instead of 0x3 in ``test=ring_errors +seed=6``, and 0x0 instead of 0x2 and 0x3
 in ``test=ring_reset`` with seeds 8 and 18. On the RTL of d0ce000 all twelve
 runs passed in Verilator, and ``test=ring_errors +seed=6`` and
 ``test=ring_reset +seed=8`` passed in the four-state simulator.
+
+The short core resets and the ring resets next to a status byte's launch
+came into the bench after release 1.3. All four of those runs failed on the
+RTL of 9c0d199: ``TABLE_ADDR`` read 0x000501AB after core resets of one to
+three edges, because the table reset then never came, and the second status
+read returned REFUSED again, because the control station dropped a
+confirmation that arrived in its ring reset window (run r29). With the table
+reset taken one edge after the core reset, and the confirmation level kept
+through a ring reset and cleared by a core reset, all twelve runs pass in
+Verilator, and so does the bench of each revision in sign-off (run r29).
 
 Mutants that need more than the bench
 -------------------------------------
