@@ -182,15 +182,19 @@ eco-metal-equivalence-%: $(METAL_BUILD)/%/final.v $(ECO_BUILD)/%/design.json
 	    EQ_RTL="$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	    $(ECO_BUILD)/$*/design.json)"
 
-# The patch on two small cases, and on a routed netlist that no longer
+# The patch on three small cases, and on a routed netlist that no longer
 # matches its base synthesis, which it must refuse. In the second case a
 # select goes in front of a buffered register net, and one ahead of a
-# register input under a rare address decode.
+# register input under a rare address decode. In the third an inverter on a
+# register feeds a changed and an unchanged register, and the changed load
+# takes an inverted select in the same round as the other bit's select.
 ECO_CASE_DIR ?= $(ECO_BUILD)/cases
 ECO_CASE = python3 flow/eco_patch.py --base-synth tests/cases/eco_base.v --new-synth tests/cases/eco_changed.v \
     --liberty $(SLOW_LIB)
 ECO_SELECT_CASE = python3 flow/eco_patch.py --base-synth tests/cases/eco_select_base.v \
     --new-synth tests/cases/eco_select_changed.v --liberty $(SLOW_LIB)
+ECO_INVERT_CASE = python3 flow/eco_patch.py --base-synth tests/cases/eco_invert_base.v \
+    --new-synth tests/cases/eco_invert_changed.v --liberty $(SLOW_LIB)
 
 .PHONY: check-eco-patch check-eco-patch-bad
 check-eco-patch:
@@ -205,6 +209,11 @@ check-eco-patch:
 	grep -q '^cells added 7, removed 0,.* selects 2,' $(ECO_CASE_DIR)/select.rpt
 	grep -q '^eco_connect load_slew1 A ' $(ECO_CASE_DIR)/select.tcl
 	grep -q '^eco_connect {r$$_DFF_P_} D ' $(ECO_CASE_DIR)/select.tcl
+	$(ECO_INVERT_CASE) --routed tests/cases/eco_invert_routed.v --patch $(ECO_CASE_DIR)/invert.tcl \
+	    --report $(ECO_CASE_DIR)/invert.rpt > $(ECO_CASE_DIR)/invert.log
+	grep -q '^sources at level 0, up to 1 gates: 3 nets (2 by a select) take 2 loads' $(ECO_CASE_DIR)/invert.rpt
+	grep -q '^cells added 6, removed 0,.* inverters 1,.* selects 2,' $(ECO_CASE_DIR)/invert.rpt
+	grep -q '^eco_connect _2_ A ' $(ECO_CASE_DIR)/invert.tcl
 
 check-eco-patch-bad:
 	@mkdir -p $(ECO_CASE_DIR)

@@ -593,8 +593,11 @@ class Patch:
         is one, else a copy of the new synthesis's gates, up to a cost that grows in
         rounds. Existing nets of one value and leaves (a net and its buffered copies)
         are taken together, and those nearest the registers go first, so a change is
-        mended where it enters the logic and the gates behind it stay. A load is kept
-        only where every input that it reaches comes out right."""
+        mended where it enters the logic and the gates behind it stay. Nets of the
+        complement value are offered too, and their loads take the new net through an
+        inverter, since synthesis often shares an inverted copy of a register among
+        loads that change and loads that do not. A load is kept only where every input
+        that it reaches comes out right."""
         sources = set()
         for target, (owner, pin) in changed:
             sources |= logic_cone(self.new, self.new.instances[self.new.leaf_stems[owner]][1][pin]
@@ -615,13 +618,22 @@ class Patch:
                         continue
                     support = self.new_supports.get(source, 0) & ~self.new_leaves
                     members = [net for net in self.by_value[quiet] if self.supports.get(net) == support]
-                    key = (quiet, support)
-                    if not members or (key, source) in tried:
+                    key = (quiet, support, False)
+                    complement = ~quiet & self.stimulus.mask
+                    inverted = [net for net in self.by_value.get(complement, [])
+                                if self.supports.get(net) == support]
+                    inverted_key = (quiet, support, True)
+                    upright_open = members and (key, source) not in tried
+                    inverted_open = inverted and (inverted_key, source) not in tried
+                    if not upright_open and not inverted_open:
                         continue
                     plan = self.select_plan(source, quiet, memo)
                     cost = plan[0] if plan else self.cost(source, memo)
-                    if cost <= limit and (key not in offers or cost < offers[key][0]):
+                    if upright_open and cost <= limit and (key not in offers or cost < offers[key][0]):
                         offers[key] = (cost, source, plan, members)
+                    if inverted_open and cost <= limit \
+                            and (inverted_key not in offers or cost < offers[inverted_key][0]):
+                        offers[inverted_key] = (cost, source, plan, inverted)
                 if not offers:
                     break
 
@@ -631,7 +643,9 @@ class Patch:
                 trial = {}
                 lowest = None
                 for key, (cost, source, plan, members) in offers.items():
-                    level = min(levels.get(net, 0) for net in members)
+                    # An inverted copy counts at the level of the net that it copies, so
+                    # that it is handed over together with that net's own loads.
+                    level = min(levels.get(net, 0) for net in members) - (1 if key[2] else 0)
                     loads = [(load, pin) for net in members for load, pin in self.current.loads.get(net, [])
                              if load != "<port>" and self.reach(load, pin, reach_memo)
                              and self.reach(load, pin, reach_memo) <= wrong]
@@ -675,6 +689,23 @@ class Patch:
                     if key not in built:
                         cost, source, plan, members = offers[key]
                         anchor = self.location(load[0]) if load[0] in self.routed.instances else None
+                        quiet, support, inverted = key
+                        if inverted:
+                            # The select is built on a net of the present value, or, where
+                            # none is at hand, on the inverse of a complement net.
+                            upright = (quiet, support, False)
+                            if upright not in built:
+                                present = [net for net in self.by_value.get(quiet, [])
+                                           if self.supports.get(net) == support and net not in self.tainted]
+                                if plan and not present:
+                                    present = [self.invert(min(members, key=lambda net: (levels.get(net, 0), net)),
+                                                           quiet, support)]
+                                root = min(present, key=lambda net: (levels.get(net, 0), net)) if present else None
+                                built[upright] = self.build_select(root, plan, anchor) if plan \
+                                    else self.realize(source, anchor)
+                            built[key] = self.invert(built[upright], ~self.new_values[source] & self.stimulus.mask,
+                                                     self.new_supports.get(source))
+                            continue
                         root = min(members, key=lambda net: (levels.get(net, 0), net))
                         built[key] = self.build_select(root, plan, anchor) if plan else self.realize(source, anchor)
                 self.tainted = set()
@@ -682,7 +713,7 @@ class Patch:
                     self.command("eco_connect", load, pin, built[key])
                     self.connect(load, pin, built[key])
                     self.rewired += 1
-                selects = sum(1 for key in built if offers[key][2])
+                selects = sum(1 for key in built if key in offers and offers[key][2] and not key[2])
                 report.say(f"sources at level {lowest}, up to {limit} gates: {len(built)} nets ({selects} by a "
                            f"select) take {len(trial)} loads, {len(right)} of {len(wrong)} changed inputs mended, "
                            f"{len(self.cells_added)} cells added so far")
@@ -696,8 +727,12 @@ class Patch:
             preset = {}
             for (load, pin), key in trial.items():
                 source = offers[key][1]
-                scratch[load][1][pin] = f"<new {source}>"
-                preset[f"<new {source}>"] = self.new_values[source]
+                if key[2]:
+                    scratch[load][1][pin] = f"<new ~{source}>"
+                    preset[f"<new ~{source}>"] = ~self.new_values[source] & self.stimulus.mask
+                else:
+                    scratch[load][1][pin] = f"<new {source}>"
+                    preset[f"<new {source}>"] = self.new_values[source]
             netlist = self.result(scratch)
             values = simulate(netlist, self.stimulus, preset)
             points = endpoint_values(netlist, values, self.stimulus, self.skipped)
