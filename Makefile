@@ -255,12 +255,13 @@ footprint-cases: $(FOOTPRINT)
 # stage checks, equivalence of the placed netlist with the RTL, the sign-off's
 # early run on the placed layout, the floorplan check, every own check, the
 # views check and the equivalence check on its deliberately bad case, and the
-# bench and mutants of both ECO revisions.
+# bench and mutants of every ECO revision, and the ECO patch script on its
+# small cases and its deliberately bad one.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-bench ci-placed ci-equivalence ci-early signoff
 ci: ci-bench ci-placed ci-equivalence ci-early check-floorplan check-floorplan-bad checks-bad views-bad \
-    equivalence-bad eco-ci sram-models-check sram-models-check-bad
+    equivalence-bad eco-ci check-eco-patch check-eco-patch-bad sram-models-check sram-models-check-bad
 
 ci-bench:
 	signoff run signoff/rmap.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
