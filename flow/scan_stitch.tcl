@@ -65,22 +65,95 @@ foreach domain [dict keys $domains] {
 # Flip-flops of each chain
 # The last chain takes the ring_clk flip-flops, which all sit in the ring
 # bridge. The core_clk flip-flops are sorted west to east and cut into the
-# other chains with equal counts, so each chain covers a strip of the core.
+# other chains, so each chain covers a strip of the core. The scan ports stand
+# where the footprint puts them, so each strip must reach within
+# SCAN_PORT_REACH um of its chain's two ports: a chain starts no further east
+# than its west port plus the reach, and the chain before it ends no further
+# west than that chain's east port less the reach. Within those bounds the
+# largest chain is made as small as it can be, and each cut then lies as near
+# as it may to the cut of equal counts.
 set core_flops [dict get $domains core_clk]
 set ring_flops [dict get $domains ring_clk]
 proc centre_x {inst} {
     set box [$inst getBBox]
     return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
+proc port_span {block chain} {
+    set xs {}
+    foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        set bterm [$block findBTerm $name]
+        set box [$bterm getBBox]
+        if {[$box xMax] <= [$box xMin]} {
+            error "scan_stitch: $name has no placed pin"
+        }
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+# Flip-flops with their centre at most (or less than) X, in the sorted list
+proc count_upto {xs x {strict 0}} {
+    set low 0
+    set high [llength $xs]
+    while {$low < $high} {
+        set middle [expr {($low + $high) / 2}]
+        set value [lindex $xs $middle]
+        if {$strict ? $value < $x : $value <= $x} {
+            set low [expr {$middle + 1}]
+        } else {
+            set high $middle
+        }
+    }
+    return $low
+}
 set members [dict create $ring_chain $ring_flops]
 set sorted [lsort -integer -index 0 [lmap inst $core_flops {list [centre_x $inst] $inst}]]
+set xs [lmap item $sorted {lindex $item 0}]
 set core_chains [expr {$chains - 1}]
 set total [llength $sorted]
+set reach [expr {round($::env(SCAN_PORT_REACH) * $units)}]
+set lows [list 0]
+set highs [list 0]
+for {set chain 1} {$chain < $core_chains} {incr chain} {
+    lassign [port_span $block [expr {$chain - 1}]] west east
+    lappend lows [expr {[count_upto $xs [expr {$east - $reach}] 1] + 1}]
+    lassign [port_span $block $chain] west east
+    lappend highs [count_upto $xs [expr {$west + $reach}]]
+}
+proc cuts_within {size total core_chains lows highs} {
+    set cuts [list 0]
+    for {set chain 1} {$chain < $core_chains} {incr chain} {
+        set cut [expr {min([lindex $highs $chain], [lindex $cuts end] + $size)}]
+        if {$cut < [lindex $lows $chain] || $cut <= [lindex $cuts end]} {
+            return {}
+        }
+        lappend cuts $cut
+    }
+    return [expr {$total - [lindex $cuts end] <= $size ? $cuts : {}}]
+}
+set size [expr {($total + $core_chains - 1) / $core_chains}]
+while {[cuts_within $size $total $core_chains $lows $highs] eq {}} {
+    incr size
+    if {$size > $total} {
+        error "scan_stitch: no cut of the core_clk flip-flops reaches every chain's scan ports"
+    }
+}
+set cuts [list 0]
+for {set chain 1} {$chain < $core_chains} {incr chain} {
+    set low [expr {max([lindex $lows $chain], [lindex $cuts end] + 1, $total - ($core_chains - $chain) * $size)}]
+    set high [expr {min([lindex $highs $chain], [lindex $cuts end] + $size)}]
+    if {$low > $high} {
+        set cuts [cuts_within $size $total $core_chains $lows $highs]
+        break
+    }
+    lappend cuts [expr {min(max($chain * $total / $core_chains, $low), $high)}]
+}
+lappend cuts $total
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * $total / $core_chains}]
-    set last [expr {($chain + 1) * $total / $core_chains - 1}]
+    set first [lindex $cuts $chain]
+    set last [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]
     dict set members $chain [lmap item [lrange $sorted $first $last] {lindex $item 1}]
 }
+puts "scan_stitch: core_clk chains of [join [lmap first [lrange $cuts 0 end-1] next [lrange $cuts 1 end] {expr {$next - $first}}] {, }] flip-flops, each within $::env(SCAN_PORT_REACH) um of its scan ports"
 
 # Order within a chain
 # Columns run north to south and back, an even number of them, so the chain ends

@@ -67,6 +67,9 @@ SRAM_REGISTER_DISTANCE ?= 100
 TIE_CELL ?= sky130_fd_sc_hd__conb_1
 SCAN_MAX_FLOPS ?= 1000
 SCAN_BUFFER ?= sky130_fd_sc_hd__buf_2
+# Each core_clk chain's strip of flip-flops reaches within SCAN_PORT_REACH um of
+# its two scan ports, which the footprint fixes (the floorplan check allows 150).
+SCAN_PORT_REACH ?= 100
 
 # Spare cells
 # SPARE_TILES tiles, one in each of the bins of SPARE_BIN um with most logic
