@@ -513,6 +513,10 @@ proc eco_net_driver {net} {
     return NULL
 }
 
+# A new flip-flop joins the clock leaf whose buffer or nearest flip-flop lies
+# closest to it, so that it adds the least wire to a leaf: a leaf whose buffer
+# is near may still spread its flip-flops far, and a branch to its far side
+# slows the edges of all of them.
 proc eco_connect_clocks {} {
     dict for {name roots} $::eco_flops {
         set inst [eco_inst $name]
@@ -524,8 +528,15 @@ proc eco_connect_clocks {} {
             if {$driver eq "NULL"} {
                 continue
             }
-            lassign [eco_centre $driver] leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            set distance inf
+            foreach iterm [$leaf getITerms] {
+                set other [$iterm getInst]
+                if {$other eq $inst} {
+                    continue
+                }
+                lassign [eco_centre $other] other_x other_y
+                set distance [expr {min($distance, abs($other_x - $x) + abs($other_y - $y))}]
+            }
             if {$distance < $best_distance} {
                 set best $leaf
                 set best_distance $distance
@@ -536,7 +547,7 @@ proc eco_connect_clocks {} {
         }
         set pin [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "CLK_N"}]
         eco_pin $inst $pin $best
-        puts [format "eco: %s on clock leaf %s, %.1f um from its buffer" $name [$best getName] \
+        puts [format "eco: %s on clock leaf %s, %.1f um from its nearest pin" $name [$best getName] \
                   [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
     }
 }
