@@ -20,6 +20,7 @@ set tree_nets [lmap net $leaf_nets {$net getName}]
 lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     -sink_clustering_buffer $::env(CTS_SINK_BUFFER) -max_sink_slew $::env(CTS_SINK_SLEW) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones -no_tree_balance
 detailed_placement
 

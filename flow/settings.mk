@@ -98,6 +98,11 @@ CTS_SINK_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 # at tt. A limit of 0.2 ns gave 106 ps at tt for 3 mW more than 0.25 ns, which
 # gave 127 ps (run r20).
 CTS_SINK_SLEW ?= 0.25
+# A sink cluster spans at most this many um. Without a bound the builder put a
+# lone register 530 um away from the one other register of its leaf, whose
+# wire gave 170 ps of clock slew at tt. A bound of 150 um gave 129 ps but 269
+# more clock buffers and 3.7 mW; 300 um gave 129 ps for 0.5 mW (run r30).
+CTS_CLUSTER_DIAMETER ?= 300
 # A ring_clk register further than this from its leaf's driver, in um, moves
 # to a nearer leaf (flow/clock_tree.tcl).
 CLOCK_SINK_REACH ?= 150
