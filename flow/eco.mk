@@ -20,8 +20,10 @@ ECO_LIMIT ?= 250
 # within ECO_SIZE_SLEW ns, the layout's limit at the SRAM pins.
 ECO_SIZE_SLEW ?= 0.5
 # A new gate takes a free spare cell of its kind that lies within
-# ECO_SPARE_REACH um of its first place.
-ECO_SPARE_REACH ?= 40
+# ECO_SPARE_REACH um of its first place: the reach for which the pool is laid
+# out, a tile within about 100 um of any logic (specification, Count and
+# placement).
+ECO_SPARE_REACH ?= 100
 
 # rmap_eta_flag takes no spare: its new gates lie on the base's worst path,
 # where a spare of fixed drive missed setup by 3.26 ns at sign-off (run r14).
