@@ -433,11 +433,16 @@ diodes not counted), and 42,084 in r06, where the clock structure below needed
 1,100 fewer hold buffers and a placement density of 0.40 took out about 700
 slew buffers. Release 1.2 gives the nets outside the SRAM pins and the clock
 the cells' own slew limit (section Power), which takes out about 3,700 slew
-buffers, so its base holds about 38,100 placed cells. The planned size is
-therefore corrected for ``LANES`` = 4, and the project's size check holds the
-routed count to it:
+buffers, so its base held about 38,100 placed cells. The RTL that mends the
+two reset faults of release 1.3 synthesizes to 34,290 cells against 32,497,
+although it differs from release 1.3 only in the table reset and the
+confirmation level: synthesis mapped the whole design differently (1,478
+more inverters), and each of the two mends alone gave 33,062 and 32,553
+cells. Its base holds 39,838 placed cells (run r30). The planned size is
+therefore corrected again for ``LANES`` = 4, and the project's size check
+holds the routed count to it:
 
-:Planned size: 38,000 placed cells
+:Planned size: 39,800 placed cells
 :Size tolerance: 5%
 
 The tolerance is for what changes from run to run while the logic stays the
@@ -450,29 +455,30 @@ neither padded nor cut to meet the requirements' estimate, which stays in the
 requirements as theirs. Three lanes would come to about 33,000 cells, but
 would also cut the hub's four slots to three.
 
-The table splits the placed cells of the release 1.2 base (run r20) by where
-they come from, beside those of release 1.1 (run r17, the layout of r12).
+The table splits the placed cells of the base of run r30 by where they come
+from, beside those of release 1.2 (run r20) and release 1.1 (run r17, the
+layout of r12).
 ``make cell-origins`` writes it for any layout. It reads the DEF of every
 stage and credits each cell to the stage whose DEF first holds it, and a cell
 of the synthesized netlist stays synthesized logic even where layout resized
 it or made it a scan flip-flop. The spare cells and their ties are counted
 apart.
 
-=========================  ==================================  ======  ======
-origin                     stages                              r20     r17
-=========================  ==================================  ======  ======
-synthesized logic          synthesis                           32,497  32,644
-slew and load repair       detailed placement to global route   3,503   7,214
-clock tree                 clock tree, leaf balance               831     867
-hold repair                clock tree, global route               583     779
-port buffers               detailed placement                     463     463
-tie cells                  detailed placement, global route       106     113
-antenna repeaters          global and detailed route               92      56
-setup repair               clock tree                              32       0
-scan output buffers        scan stitching                          11      11
-total                                                          38,118  42,147
-spare cells, apart         spare stage                          2,376   2,376
-=========================  ==================================  ======  ======
+=========================  ==================================  ======  ======  ======
+origin                     stages                              r30     r20     r17
+=========================  ==================================  ======  ======  ======
+synthesized logic          synthesis                           34,290  32,497  32,644
+slew and load repair       detailed placement to global route   2,985   3,503   7,214
+clock tree                 clock tree, leaf balance               932     831     867
+hold repair                clock tree, global route             1,002     583     779
+port buffers               detailed placement                     463     463     463
+tie cells                  detailed placement, global route       109     106     113
+antenna repeaters          global and detailed route               46      92      56
+setup repair               clock tree                               0      32       0
+scan output buffers        scan stitching                          11      11      11
+total                                                          39,838  38,118  42,147
+spare cells, apart         spare stage                          2,376   2,376   2,376
+=========================  ==================================  ======  ======  ======
 
 In r06 the clock tree counts the 18 buffers of the trunk and taps, 32 gate
 copies, the 6 buffers of the ungated registers, 40 delay cells of the leaf
