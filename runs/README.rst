@@ -308,11 +308,21 @@ routing 370.
      - -
      - -
    * - `r28 <r28_sram_ss_view.rst>`_
-     - f4df639 (branch ``sram-views-flow``)
+     - f4df639 (branch ``sram-views-flow``, which is not in the repository)
      - the ss view of the SRAM, characterized (the figures of this row are the SRAM paths of the r26 layout on it, not an estimate); tt and ff ran but wrote no view (csb1 sweeps faulty)
      - +1.338 (SRAM read path)
      - -
      - -0.168 (into the SRAM, ss)
+     - -
+     - -
+     - -
+     - -
+   * - `r29 <r29_reset_mends.rst>`_
+     - 9c0d199, f1d3467
+     - the bench's new short core reset and ring reset trials: four runs fail on 9c0d199 (TABLE_ADDR kept after core resets of one to three edges; returned status bits kept after a confirmation next to a ring reset), all twelve pass on the mended RTL
+     - -
+     - -
+     - -
      - -
      - -
      - -
