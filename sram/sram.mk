@@ -78,12 +78,20 @@ sram-check-bad:
 SRAM_SCRIPTS := sram/characterize.py sram/bench.py sram/deck.py sram/liberty.py
 $(SRAM_BUILD)/%/characterize.stamp: FORCE
 	@test -f $(SRAM_BUILD)/$*/shared.spice || $(MAKE) --no-print-directory $(SRAM_BUILD)/$*/shared.spice
-	@python3 flow/stamp.py $@ $(SRAM_BUILD)/$*/shared.spice $(SRAM_SCRIPTS) -- 'SRAM_JOBS=$(SRAM_JOBS)'
+	@python3 flow/stamp.py $@ $(SRAM_BUILD)/$*/shared.spice $(SRAM_SCRIPTS) -- 'SRAM_JOBS=$(SRAM_JOBS)' 'JOBS=$(SRAM_JOBS_$*)'
+
+# The jobs of each corner: at ss one read job of every clock slew, which also
+# measures the energy; at tt and ff, where a transient takes longer per cycle,
+# a read job for each clock slew and an energy job, side by side.
+SRAM_SWEEPS := addr_setup addr_hold data_setup data_hold control_setup control_hold select_setup select_hold
+SRAM_JOBS_ss_100C_1v60 := read $(SRAM_SWEEPS)
+SRAM_JOBS_tt_025C_1v80 := read_s0 read_s1 read_s2 energy $(SRAM_SWEEPS)
+SRAM_JOBS_ff_n40C_1v95 := $(SRAM_JOBS_tt_025C_1v80)
 
 $(SRAM_BUILD)/views/$(SRAM_CELL)_%.lib: $(SRAM_BUILD)/%/characterize.stamp
 	mkdir -p $(@D)
 	python3 sram/characterize.py --corner $* --netlist $(SRAM_BUILD)/$*/shared.spice --out $(SRAM_BUILD)/$*/runs \
-	    --lib $@ --figures $(@:.lib=.json) --jobs $(SRAM_JOBS) --threads $(SRAM_THREADS) \
+	    --lib $@ --figures $(@:.lib=.json) --jobs $(SRAM_JOBS) --threads $(SRAM_THREADS) --only $(SRAM_JOBS_$*) \
 	    > $(SRAM_BUILD)/$*/characterize.log 2>&1 || { tail -20 $(SRAM_BUILD)/$*/characterize.log; exit 1; }
 
 SRAM_BUILT := $(foreach c,$(SRAM_CORNERS),$(SRAM_BUILD)/views/$(SRAM_CELL)_$(c).lib)
