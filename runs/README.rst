@@ -327,3 +327,23 @@ routing 370.
      - -
      - -
      - -
+   * - `r30 <r30_reset_mends.rst>`_
+     - 4d3f73e
+     - the reset mends: ``make signoff`` of the base and three revisions on a clean clone with ``--record``, SIGNOFF OPEN each on the power goal alone, own checks 9 of 9 and 7 of 7 (the SRAM pin slew check now on every revision), routed netlists proved, views of all four read back; 110.18 mW (figures of the base here)
+     - +0.471
+     - 0
+     - +0.106 (ff)
+     - 199 (global route before detailed routing)
+     - 0
+     - 39,838 and 2,376 spares by the own check
+     - not recorded
+   * - `r31 <r31_sram_ff_view.rst>`_
+     - 4d3f73e (scripts)
+     - the ff view of the SRAM, characterized: reads 1.33 to 1.94 ns, setups -0.05 to +0.25 ns, holds at most +0.45 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
