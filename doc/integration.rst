@@ -14,8 +14,8 @@ The block's footprint is fixed: the die and every signal and supply pin,
 with its layer, size and place, stand in ``doc/footprint.csv``, which is
 generated from the routed layout of release 1.1 and holds for every later
 release and revision (specification, section Floorplan). Every other figure
-in this note comes from run r26, one clean ``make signoff`` of commit
-eb48e1e, which built the base and its three revisions, signed each off and
+in this note comes from run r30, one clean ``make signoff`` of commit
+4d3f73e, which built the base and its three revisions, signed each off and
 built and read back the views of all four. Earlier releases' figures stay in
 their run records under ``runs/``.
 
@@ -96,16 +96,16 @@ The drop limit of 3% of 1.8 V per rail is shared between the block and the
 chip, because their drops add. We keep 1% (18 mV) per rail for the block, so
 the chip may count on 2% (36 mV) per rail from its own supply to the block's
 pins. The block's static drop and power in the sustained workload at
-tt_025C_1v80 (run r26), with 5 mW charged to each SRAM and every supply pin
+tt_025C_1v80 (run r30), with 5 mW charged to each SRAM and every supply pin
 held at the same ideal potential, are:
 
 ========================  ==============  ==========================
 design                    power at tt     static drop, ``VDD``
 ========================  ==============  ==========================
-base                      109.82 mW       0.50% (9.01 mV)
-``rmap_displaced``        112.32 mW       0.52% (9.28 mV)
-``rmap_eta_flag``         109.89 mW       0.50% (9.02 mV)
-``rmap_layer_mask``       110.66 mW       0.50% (9.07 mV)
+base                      110.18 mW       0.50% (8.91 mV)
+``rmap_displaced``        112.39 mW       0.51% (9.16 mV)
+``rmap_eta_flag``         110.25 mW       0.50% (8.92 mV)
+``rmap_layer_mask``       111.44 mW       0.50% (9.08 mV)
 ========================  ==============  ==========================
 
 These figures are estimates, because the SRAMs' power comes only from their
@@ -117,7 +117,7 @@ Fill and density
 ----------------
 
 Every free site of the block's rows holds a filler cell (sky130_fd_sc_hd__fill_1
-to fill_8, 285,531 of them in the base of r26), and a tap cell stands every
+to fill_8, 286,142 of them in the base of r30), and a tap cell stands every
 14 um in each row (34,980). The block holds no decap cells and no metal fill: met1 to met5
 carry only the power grid, the signal wires and the SRAMs' own shapes.
 
@@ -150,14 +150,14 @@ edge at the pin. The figures are the earliest and the latest arrival that
 the 5% derates of the constraints, as ``make views`` writes them. The timing views hold the same delays as their
 clock tree paths, where they also grow with the slew at the pin.
 
-.. table:: Clock insertion delay of the base from the pin, in ns (r26, ``make views``)
+.. table:: Clock insertion delay of the base from the pin, in ns (r30, ``make views``)
 
    =============  =================  =================
    corner         ``core_clk``       ``ring_clk``
    =============  =================  =================
-   ss_100C_1v60   3.960 to 4.635     1.400 to 1.600
-   tt_025C_1v80   2.200 to 2.634     0.788 to 0.906
-   ff_n40C_1v95   1.459 to 1.760     0.529 to 0.612
+   ss_100C_1v60   4.023 to 5.052     1.440 to 1.851
+   tt_025C_1v80   2.228 to 2.819     0.806 to 1.042
+   ff_n40C_1v95   1.495 to 1.860     0.547 to 0.693
    =============  =================  =================
 
 The project's own skew check measures each design in its own way, with a
@@ -167,9 +167,9 @@ sky130_fd_sc_hd__buf_2 driving the clock pin, against the specification's
 ============================  ==================  ==================  ==================  ==================
 figure                        base                ``rmap_displaced``  ``rmap_eta_flag``   ``rmap_layer_mask``
 ============================  ==================  ==================  ==================  ==================
-core_clk insertion, ss / ff   4.518 / 1.712 ns    4.518 / 1.707 ns    4.518 / 1.712 ns    4.521 / 1.712 ns
-core_clk skew, ss / ff        0.242 / 0.141 ns    0.241 / 0.137 ns    0.231 / 0.138 ns    0.236 / 0.139 ns
-clock slew at tt              124 ps              124 ps              124 ps              124 ps
+core_clk insertion, ss / ff   4.917 / 1.805 ns    4.925 / 1.815 ns    4.918 / 1.805 ns    4.944 / 1.813 ns
+core_clk skew, ss / ff        0.253 / 0.108 ns    0.259 / 0.110 ns    0.254 / 0.108 ns    0.278 / 0.115 ns
+clock slew at tt              129 ps              140 ps              131 ps              131 ps
 ============================  ==================  ==================  ==================  ==================
 
 The tree itself is described in the Tatoosh-RMAP specification, section Clock
@@ -271,28 +271,29 @@ the 40 ns cycle on each side of ``scan_in`` and ``scan_out``. In functional use
 The scan ports keep the footprint's places, and each chain of a later netlist
 is stitched between them.
 
-.. table:: Scan chains of the base (r26, flops from the stitching report ``5_2_scan_chains.tsv``)
+.. table:: Scan chains of the base (r30, flops from the stitching report ``5_2_scan_chains.tsv``)
 
    =====  ==========  =====  ================  =================
    chain  clock       flops  ``scan_in`` x     ``scan_out`` x
                               (um, north)       (um, north)
    =====  ==========  =====  ================  =================
    0      core_clk    775    176.41            708.17
-   1      core_clk    776    776.71            910.11
-   2      core_clk    776    937.71            1129.07
-   3      core_clk    775    1172.31           1416.11
-   4      core_clk    776    1467.17           1553.65
-   5      core_clk    776    1720.17           1733.05
-   6      core_clk    775    1756.51           1968.11
-   7      core_clk    776    1990.19           2222.03
-   8      core_clk    776    2310.35           2426.73
-   9      core_clk    776    2470.43           3128.23
-   10     ring_clk    290    1139.65           1543.53
+   1      core_clk    775    776.71            910.11
+   2      core_clk    775    937.71            1129.07
+   3      core_clk    776    1172.31           1416.11
+   4      core_clk    775    1467.17           1553.65
+   5      core_clk    641    1720.17           1733.05
+   6      core_clk    618    1756.51           1968.11
+   7      core_clk    873    1990.19           2222.03
+   8      core_clk    873    2310.35           2426.73
+   9      core_clk    872    2470.43           3128.23
+   10     ring_clk    291    1139.65           1543.53
    =====  ==========  =====  ================  =================
 
-A full load therefore takes 776 shift cycles, or 31.0 us at
-25 MHz. The chains hold all 8,047 registers of the base, the 132 spare
-flip-flops included. The revisions add their new registers to the chains
+Each chain covers a strip of the core that reaches within 100 um of its
+two scan ports, so the chains differ in length. A full load therefore takes
+873 shift cycles, or 34.9 us at 25 MHz. The chains hold all 8,044 registers
+of the base, the 132 spare flip-flops included. The revisions add their new registers to the chains
 nearest them (section Revisions below).
 
 Spare cells
@@ -318,8 +319,8 @@ total                         2,376  20,315 um2
 ============================  =====  ===================================
 
 ``make views`` writes ``DESIGN_spares.csv`` with every spare cell's place,
-orientation and state (free, or taken by a change). In run r26 the gates of
-the revisions' patches take 18 spare cells in ``rmap_displaced`` and 3 in
+orientation and state (free, or taken by a change). In run r30 the gates of
+the revisions' patches take 71 spare cells in ``rmap_displaced`` and 19 in
 ``rmap_layer_mask``, and ``rmap_eta_flag`` takes none. A change in metal alone
 alters met1 to met4 and the cuts from mcon to via3 inside the block, with the
 li1 pads of new mcons on cell pins, and keeps via4, met5 and every layer below
@@ -356,10 +357,10 @@ named on the command line::
 The target refuses parasitics whose sign-off run judged another DEF. None of
 the views is committed. The layout tool runs each session on four threads, and
 its logs, run records and the clock latency reports go to
-``build/views/DESIGN_work/``. In run r26 the views of all four designs were
+``build/views/DESIGN_work/``. In run r30 the views of all four designs were
 built and read back: ``rmap`` 11 views with 467 signal and 2 supply ports; ``rmap_displaced`` 11 views with 467 signal and 2 supply ports; ``rmap_eta_flag`` 11 views with 467 signal and 2 supply ports; ``rmap_layer_mask`` 11 views with 467 signal and 2 supply ports.
 
-.. table:: Views of each design (r26)
+.. table:: Views of each design (r30)
 
 
    ============================  =============================================================
@@ -419,7 +420,7 @@ output a clock-to-output time that is not below the slower corner's (as a
 session with several corners loaded would write the fast view), and when the
 pin order file differs from the one in ``doc/``. ``make views-bad`` runs it on the broken views in
 ``tests/cases/views_bad`` and passes only when every planted fault is named.
-In run r26 the read-back passed for every design with all 11 views and all
+In run r30 the read-back passed for every design with all 11 views and all
 467 signal and 2 supply ports, and each clocked output was faster at tt than at
 ss and faster at ff than at tt.
 
@@ -439,18 +440,18 @@ the interface document, section Revisions.
 
 All three keep the footprint, the clock ports and the outline of the base, and
 the clock tree stays frozen. Their new flops join the existing scan chains and
-clock leaves, so the figures above move only a little (run r26):
+clock leaves, so the figures above move only a little (run r30):
 
 ==============================  ==================  ==================  ==================  ==================
 figure                          base                ``rmap_displaced``  ``rmap_eta_flag``   ``rmap_layer_mask``
 ==============================  ==================  ==================  ==================  ==================
-scan flops, longest chain       8,047, 776          8,094, 786          8,050, 777          8,055, 779
-core_clk insertion, ss / ff     4.518 / 1.712 ns    4.518 / 1.707 ns    4.518 / 1.712 ns    4.521 / 1.712 ns
-core_clk skew, ss / ff          0.242 / 0.141 ns    0.241 / 0.137 ns    0.231 / 0.138 ns    0.236 / 0.139 ns
-static drop, VDD                0.50%               0.52%               0.50%               0.50%
-power at tt                     109.82 mW           112.32 mW           109.89 mW           110.66 mW
-ECO size (added + moved)        (the base)          212                 34                  143
-spare cells taken               none                18                  0                   3
+scan flops, longest chain       8,044, 873          8,091, 881          8,047, 873          8,052, 873
+core_clk insertion, ss / ff     4.917 / 1.805 ns    4.925 / 1.815 ns    4.918 / 1.805 ns    4.944 / 1.813 ns
+core_clk skew, ss / ff          0.253 / 0.108 ns    0.259 / 0.110 ns    0.254 / 0.108 ns    0.278 / 0.115 ns
+static drop, VDD                0.50%               0.51%               0.50%               0.50%
+power at tt                     110.18 mW           112.39 mW           110.25 mW           111.44 mW
+ECO size (added + moved)        (the base)          202                 38                  169
+spare cells taken               none                71                  0                   19
 ==============================  ==================  ==================  ==================  ==================
 
 The insertion delays and skews are the own clock check's, with a buf_2
